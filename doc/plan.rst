@@ -1,0 +1,453 @@
+HDR-to-SDR converter specification
+===================================
+
+``hdr_to_sdr`` converts a PQ-coded BT.2020 R'G'B' stream into BT.709 SDR codes at one pixel per clock cycle.
+It adds film grain scaled by the output luma, and it adapts its tone curve between frames from a histogram of
+the peak component. It is a hard macro on ASAP7, placed twice in the decoder SoC, with one flat level, a core
+clock ``clk`` at 1.0 GHz, a register clock ``cfg_clk`` at 500 MHz and eight SRAM macros. The ports and
+registers are specified in the interface manual (``doc/interface.rst``). This document gives the data path,
+the number formats, the frame sequencing, the clocking, the resets, the floorplan and the test plan.
+
+Pixel pipeline
+--------------
+
+A pixel enters the input register when ``s_pix_tvalid`` and ``s_pix_tready`` are both high at a rising edge of
+``clk``. It then passes one register stage per enabled cycle through the units below and leaves from the output
+register. Every stage advances together on one pipe enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work
+     - Stages
+   * - ``pixel_input``
+     - input register, code saturation, frame position, frame checks
+     - 1
+   * - ``pq_decoder`` (three)
+     - PQ code to 24-bit linear light, uniform segments
+     - 5
+   * - ``color_matrix``
+     - 3x3 matrix, two-stage multiplies, sum, round and clip
+     - 4
+   * - ``peak_encoder``
+     - maximum of R, G and B, normalization, octave-spaced PQ encoder
+     - 6
+   * - ``gain_lookup``
+     - gain bank read, capture, interpolation with the four fraction bits
+     - 4
+   * - ``gain_apply``
+     - three 24 x 16 multiplies in two stages, clip
+     - 3
+   * - ``bt709_encoder`` (three)
+     - normalization, octave-spaced BT.709 encoder
+     - 6
+   * - ``grain_synth``
+     - luma, scale bank read and interpolation, template byte, grain times scale
+     - 5
+   * - ``output_stage``
+     - grain add and clip, output register with skid buffer
+     - 2
+
+The latency is exactly 36 cycles: a pixel whose input handshake happens at edge *t* is presented on
+``m_pix_tdata`` with ``m_pix_tvalid`` high from edge *t* + 36, when ``m_pix_tready`` has been high. The
+specification's limit is 42 cycles, so six cycles remain for later timing fixes. The linear R, G and B values
+wait in a ten-stage delay line beside ``peak_encoder`` and ``gain_lookup``, and the BT.709 codes in a five-stage
+delay line beside ``grain_synth``.
+
+Pipe enable and output stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output stage holds an output register and a one-entry skid buffer. The pipe enable is the inverse of the
+skid buffer's valid flag, which is a register, so the enable that fans out to every stage clock gate comes
+straight from a flip-flop. A pixel that reaches the output stage while the output register is full and
+``m_pix_tready`` is low goes into the skid buffer, and the pipe stops in the next cycle. The skid buffer
+empties into the output register when the output register is taken. So the pipe advances, bubbles included,
+until a valid pixel waits at the output, whatever ``m_pix_tready`` does, and a receiver may hold
+``m_pix_tready`` low until it sees ``m_pix_tvalid``.
+
+The enable drives one stage-level clock gate per unit (``clock_gate``). Each gate also opens while the unit's
+local reset is asserted, so a synchronous reset reaches every register when the output is stalled. Only control
+registers have a reset. Datapath registers travel with a valid bit.
+
+Every pixel carries the bank selects and the grain flag of its frame with it, so no bank changes under a pixel
+in flight. Each read point of a single-port bank reads only for a valid pixel. While the enable is low, a read
+point whose pixel is valid presents the same address again with the chip enable high, so the macro reads the
+same word again. Active banks are never written during a frame, so the re-read is exact.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - input code
+     - 12-bit PQ code per component. A lane whose bits 15 to 12 are not zero saturates to 4095.
+   * - HDR linear light
+     - 24-bit unsigned, 16,777,215 is 10,000 cd/m2
+   * - matrix coefficient
+     - s1.14, 16-bit two's complement
+   * - peak code
+     - 12-bit PQ code of the largest linear component. Bits 11 to 4 are the bin, bits 3 to 0 the fraction.
+   * - gain
+     - u2.14, so 16,384 is one. An SDR pixel keeps its HDR level in cd/m2 at a gain of 6,400.
+   * - SDR linear light
+     - 16-bit unsigned, 65,535 is 100 cd/m2 (SDR white)
+   * - output code
+     - 10-bit BT.709 code, narrow range (64 is black, 940 is white)
+   * - luma
+     - 10-bit, from the output codes with the BT.709 weights
+   * - grain sample
+     - signed 8-bit template byte
+   * - grain scale
+     - u2.14, 16-bit
+   * - percentile, smoothed
+     - u8.8 bin position
+
+Evaluators
+----------
+
+The three converters share one quadratic evaluator module. A segment index selects three signed coefficients
+``c0``, ``c1`` and ``c2`` of 26 bits, and an unsigned fraction ``t`` of ``F`` bits gives
+
+.. code-block:: text
+
+   p = (c2 * t) >>> F
+   y = c0 + ((t * (c1 + p)) >>> F)
+   y = min(max(y, 0), 2**W - 1)
+
+``>>>`` is an arithmetic shift (rounding towards minus infinity) and every intermediate is exact, which the
+widths below guarantee. ``SEGMENTS`` sets the number of segments per evaluator. It takes the values 16, 32 and
+64, because the segment boundaries fall on whole bits of the input. ``P = SEGMENTS / 16`` is the number of
+segments per octave and ``p = log2(P)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Evaluator
+     - Input
+     - Segments
+     - ``F``
+     - ``W``
+     - Result
+   * - PQ decode
+     - 12-bit code ``x``
+     - ``SEGMENTS``, uniform: index ``x >> F``, ``t = x mod 2**F``
+     - 12 - log2(SEGMENTS)
+     - 24
+     - linear light
+   * - peak encode
+     - 24-bit linear ``x``
+     - ``24 P``, by octave
+     - 8
+     - 16
+     - ``min(4095, (y + 8) >> 4)``
+   * - BT.709 encode
+     - 16-bit linear ``x``
+     - ``16 P = SEGMENTS``, by octave
+     - 8
+     - 14
+     - ``min(1023, (y + 8) >> 4)``
+
+An octave-spaced evaluator with an input of ``N`` bits takes ``o``, the position of the leading one of ``x``
+(``o = 0`` when ``x`` is 0 or 1), and the ``N - 1`` bits below it, ``m = (x << (N - 1 - o)) mod 2**(N - 1)``.
+The index is ``o P + (m >> (N - 1 - p))`` and the fraction is ``t = (m >> (N - 1 - p - F)) mod 2**F``. An input
+of 0 therefore reads as 1, which changes no output code.
+
+The coefficient generator (``model/coefficients.py``) fits each segment by least squares to the exact transfer
+function in ``u = t / 2**F`` and rounds ``a0``, ``a1`` and ``a2`` to ``c0``, ``c1`` and ``c2``. It writes one
+package for each ``SEGMENTS`` value into ``rtl/coefficients/`` and the same tables for the model. It also writes
+the constant tables of the sequencer. The functions are
+
+- PQ decode: ``16,777,215 EOTF(x / 4095)`` with the SMPTE ST 2084 constants,
+- peak encode: ``16 x 4095 OETF(x / 16,777,215)``, the inverse of the above,
+- BT.709 encode: ``16 (64 + 876 V(x / 65,535))`` with the ITU-R BT.709 opto-electronic transfer function ``V``.
+
+The generator checks that every coefficient lies within 26 bits. The error of each evaluator against its exact
+function, in output codes, is recorded in ``runs/`` for the chosen ``SEGMENTS``.
+
+Data path
+---------
+
+``pixel_input`` registers the three codes, saturated as above, with the frame position ``x`` and ``y``, the
+start-of-frame flag (the first pixel of a frame), the end-of-line flag, the bank selects and the grain flag.
+
+``color_matrix`` gives, for each output component ``i``,
+``L_i = clip((sum over j of C_ij L_j + 8192) >>> 14)``, with the clip to 0 and 16,777,215. The register reset
+values are the BT.2020 to BT.709 matrix with each row summing to 16,384, so that white stays white.
+
+``peak_encoder`` takes ``max(L_R, L_G, L_B)`` and encodes it to the 12-bit peak code. The histogram counts its
+bin.
+
+``gain_lookup`` reads word ``bin`` of the active gain bank. The word holds the gain ``g`` in bits 15 to 0 and a
+signed slope ``s`` in bits 31 to 16, and the pixel's gain is ``clip(g + ((s * f) >>> 4), 0, 65535)`` with
+``f`` the four fraction bits.
+
+``gain_apply`` gives each SDR component ``min(65535, (L_i * gain) >> 14)``.
+
+``bt709_encoder`` encodes each SDR component to a 10-bit code ``V_i``.
+
+``grain_synth`` forms the luma ``Y = (13933 V_R + 46871 V_G + 4732 V_B + 32768) >> 16`` and reads word
+``Y >> 2`` of the active scale bank, which holds the scale ``a`` in bits 15 to 0 and a signed slope ``b`` in
+bits 31 to 16. The pixel's scale is ``k = clip(a + ((b * (Y mod 4)) >>> 2), 0, 65535)``. The template sample
+``n`` is a signed byte of the active template bank (see below), and the grain is ``(n k + 8192) >>> 14``. The
+grain is 0 when the pixel's grain flag is low.
+
+``output_stage`` adds the grain to each code and clips the sum to ``[CLIP.MIN, CLIP.MAX]`` (a sum below the
+minimum gives the minimum, else a sum above the maximum gives the maximum). Bits 31 and 30 of
+``m_pix_tdata`` are zero. ``m_pix_tuser`` marks the first pixel of each frame and ``m_pix_tlast`` the last pixel
+of each line as ``pixel_input`` ended it.
+
+Template addressing
+~~~~~~~~~~~~~~~~~~~
+
+The 64x64 template is held as 256 words of 128 bits. Word ``k`` holds row ``k / 4``, bytes
+``16 (k mod 4)`` to ``16 (k mod 4) + 15``, with byte ``j`` in bits ``8j + 7`` to ``8j``. A pixel at
+``(x, y)`` takes column ``u = ox + (x mod 32)`` and row ``v = oy + (y mod 32)``, that is word ``4 v + (u >> 4)``
+and byte ``u mod 16``. The offsets ``ox`` and ``oy`` of the pixel's 32x32 block are bits 4 to 0 and 12 to 8 of
+a 16-bit LFSR, which steps as ``s = (s >> 1) xor (0xB400 if s is odd)``.
+
+The LFSR state is kept per frame. At a pixel with ``x mod 32 = 0`` the base state is the current state, except at
+``x = 0``, where it is the seed when ``y = 0``, the current state when ``y mod 32 = 0``, and the saved row state
+otherwise. At ``x = 0`` with ``y mod 32 = 0`` the base is saved as the row state. The state then becomes
+``step(base)``, and its offsets serve the pixels up to the next block start. So every line of a block row sees the
+same offsets. The seed of a frame is ``GRAIN.SEED xor n``, where ``n`` counts the frames since the end of the last
+``rst_n`` (the first frame is 0, modulo 65,536), and a seed of 0 is replaced by 0xACE1.
+
+Histogram
+---------
+
+``histogram`` counts the bin of each valid pixel that passes the ``peak_encoder`` output with the enable high.
+The 256 bins of 32 bits lie two to a word in a two-port bank, the even bin in bits 31 to 0. The update reads the
+word, increments the selected half and writes it back two cycles later with the word mask. A pixel whose bin is
+still in flight takes the forwarded count, so consecutive pixels of one bin are all counted. The compare and
+the forward close in one cycle. The loop never stalls. It also counts the pixels entered into each bank, which
+is the total ``N`` for the percentiles. The bank select flips when the drain ends.
+
+Frame sequencing
+----------------
+
+A frame starts with ``s_pix_tuser`` on its first pixel and ends when line ``FRAME_SIZE.HEIGHT - 1`` ends. A line
+ends at the pixel that carries ``s_pix_tlast`` or at ``x = FRAME_SIZE.WIDTH - 1``, whichever comes first, and a
+line ended the other way is counted in ``LINE_ERRORS``. A width or height of 0 is taken as 1. When the frame
+ends, ``s_pix_tready`` falls and the steps below run. They take about 2,500 cycles with the output ready,
+against 16,384 allowed between frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - drain: until no valid pixel is ahead of the output stage and the histogram has written its last count,
+       then flip the histogram select
+     - about 45
+   * - take the frame copy from the committed set if a commit is pending
+     - 2
+   * - read and clear the bank that the frame filled, cumulative sum and percentiles on the fly
+     - 131
+   * - smooth the percentiles, or reset them on a scene cut
+     - 16
+   * - 256 curve entries into the shadow gain bank and the scale remap into the shadow scale bank
+     - at most 2,304
+   * - swap the gain and scale banks, and the template banks when the shadow template is complete
+     - 2
+
+Pixels offered while no frame is open are taken and dropped, and counted in ``DROPPED_PIXELS``. A pixel with
+``s_pix_tuser`` while a frame is open closes that frame after its previous pixel (``EARLY_SOF``). The pixel is
+held in a one-entry register at the input until the steps end, and then enters as the first pixel of the new
+frame. ``s_pix_tready`` rises one cycle later. The block never waits on a malformed frame.
+
+Percentiles
+~~~~~~~~~~~
+
+With ``N`` pixels in the bank and ``cum(i)`` the count of bins 0 to ``i``, the median is the smallest ``i`` with
+``cum(i) > N >> 1`` and the high percentile the smallest ``i`` with ``cum(i) > N - 1 - (N >> 7)``. A bank with
+``N = 0`` leaves the smoothed values as they are.
+
+Smoothing keeps ``S_mid`` and ``S_hi`` in u8.8, reset by ``rst_n`` to 0x4000 and 0xA000. With ``P`` a new
+percentile and ``D = 256 P - S`` (signed), the step is ``S = S + ((D * SMOOTHING.ALPHA) >>> 8)``. A scene cut
+sets both to ``256 P`` instead. It is taken on the first frame after ``rst_n``, when the frame copy requests it,
+or when ``|D|`` of either percentile exceeds ``SMOOTHING.THRESHOLD``. Cuts other than the first are counted in
+``SCENE_CUTS``. A requested cut is consumed by the frame that takes it.
+
+Curve family
+~~~~~~~~~~~~
+
+The curve maps each input bin ``i`` to an output position ``c`` on the 12-bit PQ scale, in three pieces through
+the smoothed median and high percentile:
+
+.. code-block:: text
+
+   M  = min(max((S_mid + 128) >> 8, 1), 254)
+   H  = min(max((S_hi + 128) >> 8, M + 1), 255)
+   TW = TONE.WHITE
+   TM = min(TONE.MID, TW)
+   k1 = TM * R[M]
+   k2 = (TW - TM) * R[H - M]
+   c  = (i * k1) >> 16                       for i <= M
+   c  = TM + (((i - M) * k2) >> 16)           for M < i <= H
+   c  = TW                                   for i > H
+
+``R[d] = floor(65536 / d)``. The output level is interpolated from the table ``T[j]``, the linear light of PQ
+code ``min(16 j, 4095)`` for ``j`` from 0 to 256: with ``j = c >> 4``,
+``Lc = T[j] + (((T[j + 1] - T[j]) * (c mod 16)) >> 4)`` and ``Y(i) = min(65535, (100 Lc) >> 8)``. The gain is
+``g(i) = 65535`` when ``Y(i) >= 4 T[i]``, else ``floor(16384 Y(i) / T[i])``. Gain word ``i`` holds ``g(i)`` and the
+slope ``g(i + 1) - g(i)`` clipped to -32,768 and 32,767, and word 255 a slope of 0. ``c``, ``Y`` and the
+output level never fall as ``i`` rises, which the remap depends on.
+
+Grain scale remap
+~~~~~~~~~~~~~~~~~
+
+The base grain scale ``B(i)`` is a piecewise-linear function of the input bin through the points
+``GRAIN_POINT_0`` to ``GRAIN_POINT_{n-1}``, with ``n = min(max(GRAIN.POINTS, 1), 14)``. A pointer ``q`` starts at
+0 for each curve and, for each ``i``, moves on while ``q < n - 1`` and ``X[q + 1] <= i``. Then ``B(i)`` is
+``S[0]`` when ``i < X[0]``, ``S[n - 1]`` when ``q = n - 1``, and otherwise
+``clip(S[q] + (((S[q + 1] - S[q]) * (i - X[q]) * R[X[q + 1] - X[q]]) >>> 16), 0, 65535)``.
+
+The scale bank is indexed by the output luma ``Y >> 2``. ``O[m]`` is the SDR level at which output luma code
+``4 m`` begins, ``round(65535 V^-1((4 m - 64) / 876))`` clipped at 0. A pointer ``m`` starts at 0, and after
+curve entry ``i`` every ``m`` with ``O[m] <= Y(i)`` takes the scale ``B(i)`` and the pointer moves past it.
+After entry 255 the entries left take ``B(255)``. Scale word ``m`` holds the scale and the slope to word
+``m + 1`` clipped as for the gain, and word 255 a slope of 0.
+
+A curve entry takes at most eight cycles and the remap at most one cycle for each of the 256 scale entries, so
+the pass takes at most 2,304 cycles.
+
+Template loading
+~~~~~~~~~~~~~~~~
+
+``template_loader`` takes 256 beats of 128 bits in the order of the template words, with ``s_grain_tlast`` on
+beat 255. The first beat of a template clears the shadow bank's complete flag, so a new template always
+replaces the shadow's contents, and beat 255 with ``s_grain_tlast`` sets it. A ``s_grain_tlast`` on any other
+beat, or beat 255 without it, counts one ``TEMPLATE_ERRORS`` and discards the template up to its
+``s_grain_tlast``. At the swap a complete shadow template becomes active, and a template that has started but
+not completed before the swap edge is late. It counts one ``TEMPLATE_LATE`` and is discarded up to its
+``s_grain_tlast``. A template whose first beat is taken at the swap edge or later loads for the following frame.
+Template ``k`` must therefore start after the swap that begins frame ``k - 1`` and complete before the gap that
+ends it. ``s_grain_tready`` is high except in reset and initialization. The pixel's grain flag is
+``CTRL.GRAIN_EN`` of the frame copy and the grain-active state, which is set by the first swap that takes in a
+template after ``rst_n``.
+
+The loader's write of a template bank takes the port whenever no valid pixel needs that bank. A valid pixel
+only reads the active bank, and the drain ends before the swap, so a write is never refused.
+
+Control interface and clocking
+------------------------------
+
+The AXI4-Lite slave and the register file run on ``cfg_clk``. The SoC divides ``clk`` by two to make
+``cfg_clk``, which rises with every second ``clk`` edge, so paths between the clocks are timed with the edges
+one ``clk`` period apart and need no synchronizer. Values cross as they are.
+
+Writing ``CTRL.COMMIT`` copies the live parameter registers into the committed set in one ``cfg_clk`` cycle,
+toggles a one-bit sequence flag and sets the pending flag. The core takes the frame copy from the committed
+set, either in the gap when the pending flag is set or during initialization after ``rst_n``. A gap copy samples
+the committed set and the sequence flag at one ``clk`` edge and sends an acknowledge, a pulse held for two
+``clk`` cycles, which exactly one ``cfg_clk`` edge samples. That edge clears the pending flag when the sampled
+flag equals the current one and no commit is written at the same edge. So a commit written in the same cycle as
+the copy is taken at the next gap, and a multi-register change is always taken whole. The initialization copy
+sends no acknowledge, so a commit pending at ``rst_n`` is taken again at the next gap.
+
+Events of the core (frame swaps, format errors, template errors) are held for two ``clk`` cycles and set their
+``IRQ_STATUS`` bits. Events closer together are counted in the ``clk`` domain and read as counts.
+
+Resets and initialization
+-------------------------
+
+Both resets are synchronous and active low. Each is registered at its port and fanned out by a registered tree
+of two more levels, so the logic sees a reset three cycles of its own clock after the port. Every ready and
+valid output of a domain falls at the first edge that samples its reset low at the port.
+
+``rst_n`` alone clears the pixel pipe, the histogram, the sequencer, the loader, the smoothed percentiles and
+the status counters, and leaves the registers. After it ends, initialization takes the frame copy from the
+committed set, clears both histogram banks, and writes the curve and the scale made from the copy and the reset
+percentiles into both banks of each pair. That takes about 2,400 cycles, with every ready and valid output low.
+
+``cfg_rst_n`` alone returns the live registers and the committed set to their reset values, clears the pending
+flag and ``IRQ_STATUS``, and idles the AXI4-Lite outputs. A transfer in progress is lost. The core keeps its frame
+copy and its counters until the next commit.
+
+The minimum length of each reset is 16 cycles of its own clock. Three cycles pass the tree, and the longest
+state that a reset must clear is the two-cycle acknowledge pulse, so 16 cycles leave a margin of more than three
+times. A reset of either domain alone creates no event in the other and loses at most the transfer in flight.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Contents
+     - Written by
+     - Read by
+   * - ``u_template_bank[0:1]``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - grain template, ping-pong
+     - ``template_loader``
+     - ``grain_synth``
+   * - ``u_gain_bank[0:1]``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - gain curve, active and shadow
+     - ``frame_sequencer``
+     - ``gain_lookup``
+   * - ``u_scale_bank[0:1]``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - remapped grain scale, active and shadow
+     - ``frame_sequencer``
+     - ``grain_synth``
+   * - ``u_hist_bank[0:1]``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 256 bins of 32 bits, ping-pong
+     - ``histogram``
+     - ``frame_sequencer`` (read and clear)
+
+Each macro sits behind a wrapper (``sram_256x128``, ``sram_256x32``, ``sram_128x64_2p``) inside a generate
+block of the instance's name, so the macro's path is, for example, ``u_gain_bank[1].u_sram.u_macro``. The
+project's own simulation models (``tb/models/``) have the LEF's pins and a plain overwrite. A read of a word
+being written returns the old word. A single-port bank with the chip enable low keeps its read data.
+
+Test
+----
+
+Full scan with 16 chains, stitched by location, none mixing ``clk`` and ``cfg_clk``, so no lockup latch is
+needed. Scan flops are ``SDFH`` cells, which have only an inverted output, so each chain inverts between cells.
+A project script swaps and stitches them on the database, because ``scan_replace`` fails on this kit. Clock gates
+are ``ICGx1_ASAP7_75t_L`` behind ``clock_gate``, with the test enable on ``scan_en``. The ``shift`` mode holds
+``scan_en`` at 1 by case analysis, and both clocks run at 10 ns.
+
+Floorplan
+---------
+
+The outline is twice as wide as tall, sized for 52% utilization at the start of placement with scan flops and
+taps in. Data flows from west to east, and each macro pair stands beside the stage that uses it, flush with the
+core edge, its pin edge facing its logic across a channel of at least 10 um for hold buffers. The generator
+(``flow/floorplan.py``) derives the outline and the columns from the synthesized netlist and the macro
+footprints. Pixels enter on the west edge and leave on the east. The template stream and AXI4-Lite are on the
+north edge above their units, and both clocks enter side by side at the middle of the south edge. Power uses M1
+and M2 rails and an M8 and M9 mesh, with short M5 straps over each macro to its M4 supply pins. Signals use M1
+to M7.
+
+Timing
+------
+
+At the slow corner (SS, 0.63 V, 100 C) a ``clk`` cycle of 1,000 ps less 30 ps of uncertainty, 60 ps of skew,
+the scan flop's setup (22 ps) and clock-to-output (88 ps) and the 5% derates leaves about 750 ps of logic. Every
+stage is designed to that figure, so each 24 x 16 multiply takes two stages. Flip-flops and clock buffers are
+LVT, and SLVT is used only where repair needs it, within 35% of the cells. The clock trees are built for 300 ps
+of insertion and 60 ps of skew at the slow corner, against the specification's 350 and 80 ps, with every
+``cfg_clk`` sink inside the range of the ``clk`` sinks.
+
+Verification plan
+-----------------
+
+The bit-exact Python model (``model/``) implements this document and writes the stimulus and the expected
+output of each bench run into ``tests/cases/``. The self-checking bench (``tb/``) compares every output beat and
+register read with the model.
