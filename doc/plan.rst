@@ -214,7 +214,8 @@ The LFSR state is kept per frame. At a pixel with ``x mod 32 = 0`` the base stat
 otherwise. At ``x = 0`` with ``y mod 32 = 0`` the base is saved as the row state. The state then becomes
 ``step(base)``, and its offsets serve the pixels up to the next block start. So every line of a block row sees the
 same offsets. The seed of a frame is ``GRAIN.SEED xor n``, where ``n`` counts the frames since the end of the last
-``rst_n`` (the first frame is 0, modulo 65,536), and a seed of 0 is replaced by 0xACE1.
+``rst_n`` (the first frame is 0, modulo 65,536), which is ``FRAME_COUNT`` when the frame opens, and a seed of 0 is
+replaced by 0xACE1.
 
 Histogram
 ---------
@@ -255,7 +256,8 @@ against 16,384 allowed between frames.
      - 2
 
 Pixels offered while no frame is open are taken and dropped, and counted in ``DROPPED_PIXELS``. A pixel with
-``s_pix_tuser`` while a frame is open closes that frame after its previous pixel (``EARLY_SOF``). The pixel is
+``s_pix_tuser`` while a frame is open closes that frame after its previous pixel (``EARLY_SOF``). The unfinished
+line counts no line error, and the previous pixel carries ``m_pix_tlast`` only if it ended its line. The pixel is
 held in a one-entry register at the input until the steps end, and then enters as the first pixel of the new
 frame. ``s_pix_tready`` rises one cycle later. The block never waits on a malformed frame.
 
@@ -291,7 +293,8 @@ the smoothed median and high percentile:
    c  = TW                                   for i > H
 
 ``R[d] = floor(65536 / d)``. The output level is interpolated from the table ``T[j]``, the linear light of PQ
-code ``min(16 j, 4095)`` for ``j`` from 0 to 256: with ``j = c >> 4``,
+code ``min(16 j, 4095)`` for ``j`` from 0 to 256, ``round(16,777,215 EOTF(min(16 j, 4095) / 4095))`` from the exact
+function rather than the decoder: with ``j = c >> 4``,
 ``Lc = T[j] + (((T[j + 1] - T[j]) * (c mod 16)) >> 4)`` and ``Y(i) = min(65535, (100 Lc) >> 8)``. The gain is
 ``g(i) = 65535`` when ``Y(i) >= 4 T[i]``, else ``floor(16384 Y(i) / T[i])``. Gain word ``i`` holds ``g(i)`` and the
 slope ``g(i + 1) - g(i)`` clipped to -32,768 and 32,767, and word 255 a slope of 0. ``c``, ``Y`` and the
@@ -307,8 +310,8 @@ The base grain scale ``B(i)`` is a piecewise-linear function of the input bin th
 ``clip(S[q] + (((S[q + 1] - S[q]) * (i - X[q]) * R[X[q + 1] - X[q]]) >>> 16), 0, 65535)``.
 
 The scale bank is indexed by the output luma ``Y >> 2``. ``O[m]`` is the SDR level at which output luma code
-``4 m`` begins, ``round(65535 V^-1((4 m - 64) / 876))`` clipped at 0. A pointer ``m`` starts at 0, and after
-curve entry ``i`` every ``m`` with ``O[m] <= Y(i)`` takes the scale ``B(i)`` and the pointer moves past it.
+``4 m`` begins, ``round(65535 V^-1((4 m - 64) / 876))`` clipped to 0 and 65,535. A pointer ``m`` starts at 0, and
+after curve entry ``i`` every ``m`` with ``O[m] <= Y(i)`` takes the scale ``B(i)`` and the pointer moves past it.
 After entry 255 the entries left take ``B(255)``. Scale word ``m`` holds the scale and the slope to word
 ``m + 1`` clipped as for the gain, and word 255 a slope of 0.
 
@@ -324,7 +327,8 @@ replaces the shadow's contents, and beat 255 with ``s_grain_tlast`` sets it. A `
 beat, or beat 255 without it, counts one ``TEMPLATE_ERRORS`` and discards the template up to its
 ``s_grain_tlast``. At the swap a complete shadow template becomes active, and a template that has started but
 not completed before the swap edge is late. It counts one ``TEMPLATE_LATE`` and is discarded up to its
-``s_grain_tlast``. A template whose first beat is taken at the swap edge or later loads for the following frame.
+``s_grain_tlast``. A template that is already being discarded at a swap is not counted again. A template whose
+first beat is taken at the swap edge or later loads for the following frame.
 Template ``k`` must therefore start after the swap that begins frame ``k - 1`` and complete before the gap that
 ends it. ``s_grain_tready`` is high except in reset and initialization. The pixel's grain flag is
 ``CTRL.GRAIN_EN`` of the frame copy and the grain-active state, which is set by the first swap that takes in a
@@ -341,10 +345,11 @@ The AXI4-Lite slave and the register file run on ``cfg_clk``. The SoC divides ``
 one ``clk`` period apart and need no synchronizer. Values cross as they are.
 
 Writing ``CTRL.COMMIT`` copies the live parameter registers into the committed set in one ``cfg_clk`` cycle,
-toggles a one-bit sequence flag and sets the pending flag. The core takes the frame copy from the committed
-set, either in the gap when the pending flag is set or during initialization after ``rst_n``. A gap copy samples
-the committed set and the sequence flag at one ``clk`` edge and sends an acknowledge, a pulse held for two
-``clk`` cycles, which exactly one ``cfg_clk`` edge samples. That edge clears the pending flag when the sampled
+toggles a one-bit sequence flag and sets the pending flag. The copy includes the ``CUT`` and ``GRAIN_EN`` bits of
+the same ``CTRL`` write, and the live ``CUT`` bit reads 0 after it. The core takes the frame copy from the
+committed set, either in the gap when the pending flag is set or during initialization after ``rst_n``. A gap
+copy samples the committed set and the sequence flag at one ``clk`` edge and sends an acknowledge, a pulse held
+for two ``clk`` cycles, which exactly one ``cfg_clk`` edge samples. That edge clears the pending flag when the sampled
 flag equals the current one and no commit is written at the same edge. So a commit written in the same cycle as
 the copy is taken at the next gap, and a multi-register change is always taken whole. The initialization copy
 sends no acknowledge, so a commit pending at ``rst_n`` is taken again at the next gap.

@@ -1,0 +1,48 @@
+PYTHON ?= python3
+SIGNOFF_JOBS ?= 8
+CONFIG = signoff/hdr_to_sdr.toml
+
+include flow/flow.mk
+
+.PHONY: all tables cases generated-check model-test bench function early signoff ci clean
+
+all: final
+
+# generated sources, committed with their generators
+tables:
+	$(PYTHON) model/coefficients.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# the committed tables and cases equal what their generators write now
+generated-check:
+	rm -rf build/generated
+	$(PYTHON) model/coefficients.py --out build/generated
+	$(PYTHON) model/make_cases.py --output build/generated/tests/cases
+	diff -r rtl/coefficients build/generated/rtl/coefficients
+	diff rtl/tables_pkg.sv build/generated/rtl/tables_pkg.sv
+	diff model/tables.json build/generated/model/tables.json
+	diff -r -x README.rst tests/cases build/generated/tests/cases
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# sign-off groups that need only the sources
+bench:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+early: place
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(flow_results)/3_place.odb
+
+signoff: final
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+
+ci:
+	.ci/run
+
+clean: flow-clean
+	rm -rf build/signoff build/generated

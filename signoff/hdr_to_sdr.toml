@@ -1,0 +1,43 @@
+include = "signoff/hdr_to_sdr.limits.toml"
+design = "design.json"
+patience = 4
+
+# cfg_clk is clk divided by two outside the block, with edges at fixed places
+related_clocks = [["clk", "cfg_clk"]]
+
+[files]
+synth = "build/hdr_to_sdr/results/asap7/hdr_to_sdr/base/1_2_yosys.v"
+odb = "build/hdr_to_sdr/results/asap7/hdr_to_sdr/base/6_final.odb"
+gds = "build/hdr_to_sdr/results/asap7/hdr_to_sdr/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# own models with plain overwrite; the kit's OR a write into the old word
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched on the database after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["m_pix_tdata[31]", "m_pix_tdata[30]"]
+reason = "the two top bits of the output word pad three 10-bit components and are zero by the interface"
