@@ -50,8 +50,9 @@ register. Every stage advances together on one pipe enable.
      - 2
 
 The latency is exactly 36 cycles: a pixel whose input handshake happens at edge *t* is presented on
-``m_pix_tdata`` with ``m_pix_tvalid`` high from edge *t* + 36, when ``m_pix_tready`` has been high. The
-specification's limit is 42 cycles, so six cycles remain for later timing fixes. The linear R, G and B values
+``m_pix_tdata`` with ``m_pix_tvalid`` high from edge *t* + 36, when ``m_pix_tready`` has been high. Edge
+*t* + 36 is the first edge that samples the beat, so with ``m_pix_tready`` high its output handshake happens
+there. The input register is the first of the 36 stages. The specification's limit is 42 cycles, so six cycles remain for later timing fixes. The linear R, G and B values
 wait in a ten-stage delay line beside ``peak_encoder`` and ``gain_lookup``, and the BT.709 codes in a five-stage
 delay line beside ``grain_synth``.
 

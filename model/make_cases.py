@@ -588,8 +588,8 @@ def build_reset_core(case):
 
     # reset in mid-frame with the pipe running, a pending commit taken by initialization
     case.program(variant(params, tone_mid=1200, tone_white=2700))
-    case.pixels(frame_beats(width, height, 'ramps', 71)[:400], model=False)
     case.output_pointer()
+    case.pixels(frame_beats(width, height, 'ramps', 71)[:400], model=False)
     case.reset('core', 0)
     case.reset_model('core')
     case.reset_wait('core')
@@ -603,9 +603,9 @@ def build_reset_core(case):
     # reset while the output is stalled in mid-frame, with register traffic during the reset
     case.program(variant(params, tone_mid=1600, tone_white=2200, seed=0x7777))
     case.hold_output(True)
+    case.output_pointer()
     case.pixels(frame_beats(width, height, 'scene', 73)[:30], model=False)
     case.wait(64)
-    case.output_pointer()
     case.reset('core', 0)
     case.wait(2)
     case.reset_model('core')
@@ -686,8 +686,8 @@ def build_reset_both(case):
     case.settle()
 
     # both resets in mid-frame, requests waiting on both streams and the register port
-    case.pixels(frame_beats(width, height, 'ramps', 91)[:300], model=False)
     case.output_pointer()
+    case.pixels(frame_beats(width, height, 'ramps', 91)[:300], model=False)
     case.reset('both', 0)
     case.reset_model('both')
     case.reset_wait('both')
