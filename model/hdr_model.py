@@ -1,11 +1,24 @@
 import json
+import re
 import sys
 from dataclasses import dataclass, field, replace
 from functools import lru_cache
 from pathlib import Path
 
 TABLES_PATH = Path(__file__).resolve().parent / 'tables.json'
-DEFAULT_SEGMENTS = 32
+DESIGN_PATH = Path(__file__).resolve().parent.parent / 'design.json'
+
+
+def design_segments():
+    # the coefficient package that design.json names sets SEGMENTS
+    for name in json.loads(DESIGN_PATH.read_text())['files']:
+        match = re.search(r'coeff_s(\d+)_pkg\.sv$', name)
+        if match:
+            return int(match.group(1))
+    raise SystemExit('design.json names no coefficient package')
+
+
+DEFAULT_SEGMENTS = design_segments()
 LINEAR_MAX = 2 ** 24 - 1
 SDR_MAX = 65535
 OCTAVE_FRACTION_BITS = 8
