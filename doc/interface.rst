@@ -166,12 +166,13 @@ frame copy in the core. Reads of a P register return the live value.
    * - 0x004
      - ``CTRL``
      - RW
-     - [0] ``COMMIT``, write 1 to commit, reads 0; [1] ``CUT`` (0), P, requests a scene cut, cleared when
-       committed; [2] ``GRAIN_EN`` (1), P
+     - [0] ``COMMIT``, write 1 to commit, with the ``CUT`` and ``GRAIN_EN`` of the same write, reads 0; [1]
+       ``CUT`` (0), P, requests a scene cut, cleared when committed; [2] ``GRAIN_EN`` (1), P
    * - 0x008
      - ``STATUS``
      - RO
-     - [0] ``COMMIT_PENDING``; [1] ``INIT_BUSY``; [2] ``GRAIN_ACTIVE``; [3] ``FRAME_OPEN``
+     - [0] ``COMMIT_PENDING``; [1] ``INIT_BUSY``, high while ``rst_n`` holds the core and until initialization
+       ends; [2] ``GRAIN_ACTIVE``; [3] ``FRAME_OPEN``
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C

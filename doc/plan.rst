@@ -317,7 +317,8 @@ After entry 255 the entries left take ``B(255)``. Scale word ``m`` holds the sca
 ``m + 1`` clipped as for the gain, and word 255 a slope of 0.
 
 A curve entry takes at most eight cycles and the remap at most one cycle for each of the 256 scale entries, so
-the pass takes at most 2,304 cycles.
+the pass takes at most 2,304 cycles. When one curve entry fills more than eight scale entries, the next entry
+waits for the remap.
 
 Template loading
 ~~~~~~~~~~~~~~~~
@@ -328,8 +329,10 @@ replaces the shadow's contents, and beat 255 with ``s_grain_tlast`` sets it. A `
 beat, or beat 255 without it, counts one ``TEMPLATE_ERRORS`` and discards the template up to its
 ``s_grain_tlast``. At the swap a complete shadow template becomes active, and a template that has started but
 not completed before the swap edge is late. It counts one ``TEMPLATE_LATE`` and is discarded up to its
-``s_grain_tlast``. A template that is already being discarded at a swap is not counted again. A template whose
-first beat is taken at the swap edge or later loads for the following frame.
+``s_grain_tlast``. A template that is already being discarded at a swap is not counted again. The beat that a
+late template delivers at the swap edge is discarded with it, so a misplaced ``s_grain_tlast`` there counts no
+``TEMPLATE_ERRORS``. A template whose first beat is taken at the swap edge or later loads for the following
+frame.
 Template ``k`` must therefore start after the swap that begins frame ``k - 1`` and complete before the gap that
 ends it. ``s_grain_tready`` is high except in reset and initialization. The pixel's grain flag is
 ``CTRL.GRAIN_EN`` of the frame copy and the grain-active state, which is set by the first swap that takes in a

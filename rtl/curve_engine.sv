@@ -73,7 +73,7 @@ module curve_engine (
   logic               flat;
   logic signed [16:0] scale_step;
   logic [7:0]         point_offset;
-  logic [11:0]        position;
+  logic [3:0]         position_fraction;
   logic [11:0]        position_next;
   logic [23:0]        level_lo;
   logic [23:0]        level_hi;
@@ -325,7 +325,7 @@ module curve_engine (
 
   always_ff @(posedge clk) begin
     if (advance && phase == 3'd3) begin
-      position <= position_next;
+      position_fraction <= position_next[3:0];
     end
   end
 
@@ -373,7 +373,7 @@ module curve_engine (
       mc_b <= {11'd0, recip};
     end
     if (advance && phase == 3'd5) begin
-      mc_a <= {4'd0, position[3:0]};
+      mc_a <= {4'd0, position_fraction};
       mc_b <= {4'd0, level_hi - level_lo};
     end
   end

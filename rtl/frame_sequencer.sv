@@ -64,6 +64,8 @@ module frame_sequencer (
   logic [31:0] limit_hi;
   logic        total_zero;
   logic        read_pending;
+  logic        word_captured;
+  logic [63:0] word;
   logic        word_valid;
   logic [31:0] word_low;
   logic [31:0] word_pair;
@@ -219,17 +221,20 @@ module frame_sequencer (
   end
 
   // readout and percentiles
-  assign readout_req = (state == READOUT) & ~step[7];
-  assign readout_addr = step[6:0];
+  // The first word is read in the second copy cycle, because the memory output is registered before the sums.
+  assign readout_req = ((state == COPY) & (step == 8'd1)) | ((state == READOUT) & (step < 8'd127));
+  assign readout_addr = (state == COPY) ? 7'd0 : step[6:0] + 7'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pending <= 1'b0;
+      word_captured <= 1'b0;
       word_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
       read_pending <= readout_req;
-      word_valid <= read_pending;
+      word_captured <= read_pending;
+      word_valid <= word_captured;
       sum_valid <= word_valid;
     end
   end
@@ -245,8 +250,11 @@ module frame_sequencer (
       found_hi <= 1'b0;
     end
     if (read_pending) begin
-      word_low <= readout_data[31:0];
-      word_pair <= readout_data[31:0] + readout_data[63:32];
+      word <= readout_data;
+    end
+    if (word_captured) begin
+      word_low <= word[31:0];
+      word_pair <= word[31:0] + word[63:32];
     end
     if (word_valid) begin
       sum_even <= cumulative + word_low;

@@ -46,7 +46,14 @@ module template_loader (
 
   // A template in progress at the swap edge is late, and the beat of that edge is discarded with it.
   assign late = swap & (mode == LOAD);
-  assign mode_seen = late ? DISCARD : mode;
+
+  always_comb begin
+    mode_seen = mode;
+    if (late) begin
+      mode_seen = DISCARD;
+    end
+  end
+
   assign swap_taken = swap & complete;
   assign beat_index = (mode_seen == IDLE) ? 8'd0 : beat;
 
