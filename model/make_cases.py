@@ -85,7 +85,17 @@ def pattern_pixel(pattern, x, y, width, height, random):
         return level, level, level
     if name == 'noise':
         return random.below(4096), random.below(4096), random.below(4096)
+    if name == 'highlights':
+        if random.below(2):
+            return 4095, 0xF000 | random.below(4096), 4095
+        value = 4095 - random.below(200)
+        return value, value - random.below(40), value - random.below(40)
     raise ValueError(pattern)
+
+
+def random_matrix(seed):
+    random = Random(seed)
+    return [random.below(1 << 16) for _ in range(9)]
 
 
 def pack_input(pixel):
@@ -124,6 +134,12 @@ def template_beats(seed, error_beat=None):
             word = (word << 64) | random.next()
         beats.append((word, int(beat == count - 1)))
     return beats
+
+
+def overlong_beats(seed, count):
+    beats = template_beats(seed)[:-1]
+    beats += [(data, 0) for data, _ in template_beats(seed + 1)[:count - 256]]
+    return beats + [(template_beats(seed + 2)[0][0], 1)]
 
 
 # case builder
@@ -363,27 +379,40 @@ def build_workload(case, width, height, last_size, early):
     base = base_params(width, height)
     preamble(case, base)
 
+    # two random matrices with complementary bits, so every coefficient bit is set in one of them
+    matrix = random_matrix(width * height)
+
+    # GRAIN.POINTS above 14 and at 0, both clamped
     sets = [
         variant(base, tone_mid=1300, tone_white=2300, alpha=128, threshold=0x4000, seed=0x1234,
-                clip_min=16, clip_max=1000),
-        variant(base, tone_mid=1700, tone_white=2600, alpha=32, threshold=0x4000, seed=0x0BAD,
-                matrix=[0x4000, 0, 0, 0, 0x4000, 0, 0, 0, 0x4000], width=last_size[0], height=last_size[1]),
+                clip_min=16, clip_max=1000, points=15,
+                point_x=[0, 8, 20, 30, 42, 50, 62, 70, 82, 90, 102, 110, 122, 130],
+                point_scale=[0x1000, 0x2800, 0x1400, 0x3000, 0x0800, 0x2000, 0x1800, 0x3800, 0x1000, 0x2400,
+                             0x0C00, 0x3000, 0x1000, 0x4800]),
+        variant(base, tone_mid=1700, tone_white=2600, alpha=32, threshold=0x4000, seed=0x0BAD, points=0,
+                matrix=[value ^ 0xFFFF for value in matrix], width=last_size[0], height=last_size[1]),
         variant(base, tone_mid=1462, tone_white=2081, alpha=200, threshold=0x4000, seed=0x5A5A,
-                width=last_size[0], height=last_size[1], points=3,
+                matrix=matrix, width=last_size[0], height=last_size[1], points=3,
                 point_x=[0, 128, 255] + [0] * 11, point_scale=[0x4000, 0x1000, 0x2000] + [0] * 11),
+        # a low white leaves scale entries above Y(255), which the brightest pixels reach
+        variant(base, tone_mid=900, tone_white=1600, threshold=0x4000, seed=0xC3C3,
+                width=last_size[0], height=last_size[1], points=2,
+                point_x=[0, 255] + [0] * 12, point_scale=[0x0400, 0x6000] + [0] * 12),
     ]
     frames = [
         frame_beats(width, height, 'scene', 11),
         frame_beats(width, height, 'ramps', 12),
         frame_beats(last_size[0], last_size[1], 'scene', 13),
         frame_beats(last_size[0], last_size[1], 'noise', 14),
+        frame_beats(last_size[0], last_size[1], 'highlights', 15),
     ]
     templates = [template_beats(101), template_beats(202), template_beats(303)]
 
     head, rest = split(frames[0], early)
     case.pixels(head)
-    for index in range(3):
-        case.template(templates[index])
+    for index in range(4):
+        if index < len(templates):
+            case.template(templates[index])
         case.program(sets[index])
         head, tail = split(frames[index + 1], early)
         case.pixels(rest + head)
@@ -426,6 +455,15 @@ def build_malformed(case):
     case.pixels(single + third)
     case.settle()
     case.read_named('DROPPED_PIXELS', 'LINE_ERRORS', 'EARLY_SOF', 'FRAME_COUNT', 'IRQ_STATUS', 'PIXEL_TOTAL')
+
+    # three early starts of frame in a row, the first held with the end of its line
+    opened = frame_beats(width, height, 'scene', 27)[:2 * width + 30]
+    held = line_beats([1, 64, 64, 20], 'bright:2600', 28, width)
+    short = line_beats([64, 50], 'dark:900', 29, width)
+    closing = frame_beats(width, height, 'ramps', 30)
+    case.pixels(opened + held + short + closing)
+    case.settle()
+    case.read_named('EARLY_SOF', 'LINE_ERRORS', 'FRAME_COUNT', 'DROPPED_PIXELS', 'PIXEL_TOTAL')
     case.end()
 
 
@@ -454,9 +492,14 @@ def build_templates(case):
     case.template_wait(256 * 41)
     case.read_named('TEMPLATE_LATE', 'TEMPLATE_COUNT', 'IRQ_STATUS')
 
-    # broken template, then a good one that frame 3 uses
+    # broken templates, then a good one that frame 3 uses
     case.template(template_beats(503, error_beat=100))
     case.template_wait(101)
+    case.template([beat for seed in range(300) for beat in template_beats(5000 + seed, error_beat=0)])
+    case.template_wait(300)
+    case.template(overlong_beats(505, 300))
+    case.template_wait(300)
+    case.read_named('TEMPLATE_ERRORS', 'TEMPLATE_COUNT', 'STATUS')
     case.template(template_beats(504))
     case.template_wait(256)
     case.read_named('TEMPLATE_ERRORS', 'TEMPLATE_COUNT')
@@ -527,9 +570,13 @@ def build_axi(case):
     case.read_named('STATUS')
     case.program(second)
     case.read_named('STATUS', 'TONE')
-    case.pixels(frame_beats(width, height, 'ramps', 41))
+    # the last pixel after a source gap travels alone, and the drain must still wait for it
+    frame = frame_beats(width, height, 'ramps', 41)
+    case.pixels(frame[:-1])
+    case.wait(50)
+    case.pixels(frame[-1:])
     case.settle()
-    case.read_named('STATUS', 'FRAME_COUNT')
+    case.read_named('STATUS', 'FRAME_COUNT', 'PIXEL_TOTAL')
     case.pixels(frame_beats(width, height, 'ramps', 42))
     case.settle()
 
@@ -715,14 +762,14 @@ def build_reset_both(case):
 
 
 RUNS = [
-    ('workload', 'four frames with the full gap, differing curves, matrices and templates',
+    ('workload', 'five frames with the full gap, differing curves, matrices and templates',
      lambda case: build_workload(case, 96, 40, (128, 32), 1024), ['+case=workload']),
     ('stalls', 'the workload traffic on smaller frames, played under output stall patterns',
      lambda case: build_workload(case, 64, 32, (48, 40), 512),
      ['+case=stalls +stall=one', '+case=stalls +stall=long', '+case=stalls +stall=alternate']),
     ('malformed', 'dropped pixels, short and long lines, early start of frame, start and end on one beat',
      build_malformed, ['+case=malformed']),
-    ('templates', 'early, late, broken and following templates', build_templates, ['+case=templates']),
+    ('templates', 'early, late, broken, overlong and following templates', build_templates, ['+case=templates']),
     ('axi', 'register reset values, strobes, errors, same-edge access, interrupts, commits, cut',
      build_axi, ['+case=axi']),
     ('scene_cut', 'threshold and requested scene cuts, smoothing', build_scene_cut, ['+case=scene_cut']),
