@@ -3,6 +3,7 @@ SIGNOFF_JOBS ?= 8
 CONFIG = signoff/hdr_to_sdr.toml
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: all tables cases generated-check model-test bench function early signoff ci clean
 

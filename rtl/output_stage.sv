@@ -111,7 +111,8 @@ module output_stage (
 
   assign m_pix_tdata = {2'b00, out_pixel[29:0]};
   assign m_pix_tvalid = out_valid & ~port_rst;
-  assign m_pix_tuser = out_pixel[31];
-  assign m_pix_tlast = out_pixel[30];
+  // the output register has no reset, so the flags are qualified to stay known after reset
+  assign m_pix_tuser = out_pixel[31] & out_valid;
+  assign m_pix_tlast = out_pixel[30] & out_valid;
 
 endmodule

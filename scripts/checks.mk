@@ -1,0 +1,106 @@
+CHECKS_DIR ?= build/checks
+CHECKS_JOBS ?= 3
+checks_results = $(or $(flow_results),build/hdr_to_sdr/results/asap7/hdr_to_sdr/base)
+CHECKS_ODB ?= $(checks_results)/6_final.odb
+CHECKS_PLACED_ODB ?= $(checks_results)/3_place.odb
+CHECKS_SELFTEST_ODB ?= $(CHECKS_PLACED_ODB)
+UTILIZATION_BAND ?= 50 54
+
+checks_openroad = openroad -no_init -exit -threads $(CHECKS_JOBS)
+# The shift takes under two thousand cycles, so the model is compiled without optimization, which cuts
+# the C++ build from about 150 s to 30 s.
+checks_verilator = verilator --binary --timing --timescale 1ns/1ps -j $(CHECKS_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-MULTIDRIVEN -Wno-COMBDLY -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" --top-module scan_shift_tb -o scan_shift
+checks_iverilog = iverilog -g2012 -s reset_xcheck_tb
+checks_macro_models = tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/fakeregfile_128x64.sv
+checks_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+checks_liberty_dir = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+checks_liberty = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach flavor,LVT RVT SLVT,\
+  $(wildcard $(checks_liberty_dir)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_2*.lib*)))
+checks_selftest = $(CHECKS_DIR)/selftest
+
+# RTL as Yosys elaborates it, for Icarus, which cannot read the packages
+# Case statements become mux trees, so that an unknown select gives X rather than the default branch.
+checks_elaborate = yosys -q -p "read_liberty -lib $(checks_liberty_dir)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib; \
+  read_verilog -sv -lib $(checks_macro_models); read_slang $(1) --top hdr_to_sdr; \
+  hierarchy -top hdr_to_sdr; proc; pmuxtree; flatten; opt_clean; write_verilog -noattr $(2)"
+
+# The reset check runs on the RTL as Yosys elaborates it, without optimization or mapping, because in the
+# mapped netlist some reset terms reconverge with the flop's own output, which keeps X in simulation
+# where the silicon is reset. Set RESET_XCHECK_NETLIST to simulate another netlist.
+RESET_XCHECK_NETLIST ?= $(CHECKS_DIR)/reset_xcheck/rtl.v
+
+.PHONY: own-checks own-checks-selftest vt-mix utilization scan-shift reset-xcheck
+
+# every check runs, and the target fails if any of them fails
+own-checks:
+	@status=0; for check in vt-mix utilization scan-shift reset-xcheck; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "own checks: $$check FAIL"; status=1; }; done; \
+	exit $$status
+
+vt-mix:
+	$(checks_openroad) -python scripts/vt_mix.py $(CHECKS_ODB)
+
+utilization:
+	UTILIZATION_ODB=$(CHECKS_PLACED_ODB) UTILIZATION_BAND="$(UTILIZATION_BAND)" $(checks_openroad) scripts/utilization.tcl
+
+# cell models from the Liberty of every flavor, clock gates apart
+$(CHECKS_DIR)/cells.v:
+	@test -n "$(checks_liberty)" || { echo "own checks: no Liberty in $(checks_liberty_dir)"; exit 1; }
+	mkdir -p $(@D)
+	yosys -q -p "$(foreach file,$(checks_liberty),read_liberty -ignore_miss_func $(file);) write_verilog -noattr $@.new"
+	mv $@.new $@
+
+# scan shift on the netlist written from the database
+scan-shift: $(CHECKS_DIR)/cells.v
+	rm -rf $(CHECKS_DIR)/scan_shift
+	SCAN_ODB=$(CHECKS_ODB) SCAN_OUTPUT=$(CHECKS_DIR)/scan_shift $(checks_openroad) scripts/scan_shift/scan_netlist.tcl
+	$(checks_verilator) -Mdir $(CHECKS_DIR)/scan_shift/obj $(CHECKS_DIR)/cells.v scripts/scan_shift/ICGx1_ASAP7_75t_L.v \
+	  $(checks_macro_models) $(CHECKS_DIR)/scan_shift/netlist.v scripts/scan_shift/scan_shift_tb.sv \
+	  > $(CHECKS_DIR)/scan_shift/verilator.log 2>&1 || { tail -20 $(CHECKS_DIR)/scan_shift/verilator.log; exit 1; }
+	$(CHECKS_DIR)/scan_shift/obj/scan_shift +lengths=$(CHECKS_DIR)/scan_shift/chain_lengths.txt
+
+# four-state reset simulation
+$(CHECKS_DIR)/reset_xcheck/rtl.v: design.json $(checks_rtl)
+	mkdir -p $(@D)
+	$(call checks_elaborate,$(checks_rtl),$@.new)
+	mv $@.new $@
+
+reset-xcheck: $(CHECKS_DIR)/cells.v $(RESET_XCHECK_NETLIST)
+	$(checks_iverilog) -o $(CHECKS_DIR)/reset_xcheck/sim.vvp $(CHECKS_DIR)/cells.v scripts/scan_shift/ICGx1_ASAP7_75t_L.v \
+	  $(checks_macro_models) $(RESET_XCHECK_NETLIST) scripts/reset_xcheck/reset_xcheck_tb.sv
+	vvp -n $(CHECKS_DIR)/reset_xcheck/sim.vvp
+
+# Each check must fail on its bad input, with its own message, so that a crash does not count.
+own-checks-selftest: $(CHECKS_DIR)/cells.v
+	rm -rf $(checks_selftest)
+	mkdir -p $(checks_selftest)/rtl
+
+	@echo "self-test: vt-mix and utilization on copies of the placed database"
+	BAD_ODB=$(CHECKS_SELFTEST_ODB) BAD_OUTPUT=$(checks_selftest) $(checks_openroad) scripts/checks_bad_inputs.tcl
+	! $(checks_openroad) -python scripts/vt_mix.py $(checks_selftest)/slvt.odb > $(checks_selftest)/vt_mix.log 2>&1
+	grep -x "vt_mix: FAIL" $(checks_selftest)/vt_mix.log
+	! UTILIZATION_ODB=$(checks_selftest)/no_macros.odb UTILIZATION_BAND="$(UTILIZATION_BAND)" $(checks_openroad) \
+	  scripts/utilization.tcl > $(checks_selftest)/utilization.log 2>&1
+	grep "utilization: FAIL, .* is outside" $(checks_selftest)/utilization.log
+
+	@echo "self-test: scan shift with a loop in chain 0, chains 2 and 3 crossed, and chain 4 on both clocks"
+	SCAN_ODB=$(CHECKS_SELFTEST_ODB) SCAN_OUTPUT=$(checks_selftest)/scan $(checks_openroad) scripts/scan_shift/scan_netlist.tcl
+	python3 scripts/scan_shift/break_chains.py $(checks_selftest)/scan/netlist.v $(checks_selftest)/scan/chain_order.txt \
+	  $(checks_selftest)/scan/broken.v
+	$(checks_verilator) -Mdir $(checks_selftest)/scan/obj $(CHECKS_DIR)/cells.v scripts/scan_shift/ICGx1_ASAP7_75t_L.v \
+	  $(checks_macro_models) $(checks_selftest)/scan/broken.v scripts/scan_shift/scan_shift_tb.sv \
+	  > $(checks_selftest)/scan/verilator.log 2>&1 || { tail -20 $(checks_selftest)/scan/verilator.log; exit 1; }
+	! $(checks_selftest)/scan/obj/scan_shift +lengths=$(checks_selftest)/scan/chain_lengths.txt > $(checks_selftest)/scan_shift.log 2>&1
+	grep "scan chain [0234], .* wrong bits" $(checks_selftest)/scan_shift.log
+	grep "scan shift: FAIL, 8 chain passes" $(checks_selftest)/scan_shift.log
+
+	@echo "self-test: reset xcheck with the reset of the read response register cut"
+	sed '0,/read_valid <= 1.b0;/{/read_valid <= 1.b0;/d}' rtl/axil_slave.sv > $(checks_selftest)/rtl/axil_slave.sv
+	! cmp -s rtl/axil_slave.sv $(checks_selftest)/rtl/axil_slave.sv
+	$(call checks_elaborate,$(patsubst rtl/axil_slave.sv,$(checks_selftest)/rtl/axil_slave.sv,$(checks_rtl)),$(checks_selftest)/rtl.v)
+	$(checks_iverilog) -o $(checks_selftest)/reset_xcheck.vvp $(CHECKS_DIR)/cells.v scripts/scan_shift/ICGx1_ASAP7_75t_L.v \
+	  $(checks_macro_models) $(checks_selftest)/rtl.v scripts/reset_xcheck/reset_xcheck_tb.sv
+	! vvp -n $(checks_selftest)/reset_xcheck.vvp > $(checks_selftest)/reset_xcheck.log 2>&1
+	grep "unknown:.* cfg_rvalid" $(checks_selftest)/reset_xcheck.log
+	@echo "self-test: every check fails on its bad input"
