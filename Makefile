@@ -5,9 +5,12 @@ CONFIG = signoff/hdr_to_sdr.toml
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all tables cases generated-check model-test bench function early signoff ci clean
+.PHONY: all test tables cases generated-check model-test bench function early signoff ci clean
 
 all: final
+
+# what CI runs on every landing
+test: model-test generated-check function flow-check own-checks-selftest
 
 # generated sources, committed with their generators
 tables:

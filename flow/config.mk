@@ -1,0 +1,68 @@
+flow_dir := $(abspath $(dir $(DESIGN_CONFIG)))
+project_dir := $(abspath $(flow_dir)/..)
+DESIGN_JSON ?= $(project_dir)/design.json
+
+export PLATFORM = asap7
+export DESIGN_NAME = hdr_to_sdr
+export DESIGN_NICKNAME = hdr_to_sdr
+
+# memories
+memory_masters = fakeram_256x128 fakeram7_256x32 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach master,$(memory_masters),$(PLATFORM_DIR)/lef/$(master).lef)
+export ADDITIONAL_LIBS = $(foreach master,$(memory_masters),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+# the memories have one view only, so both corners read it
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Vt flavors
+# the first flavor gives the flops, ties, taps and clock buffers
+export ASAP7_USE_VT = LVT SLVT
+
+# constraints
+# the flow leaves scan_en free, so that the shift paths are timed at the functional period
+export SDC_FILE = $(project_dir)/constraints/func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export FLOW_SCAN_EN_FREE = 1
+
+# synthesis
+export VERILOG_FILES = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join("$(project_dir)/" + name for name in json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+# the coefficient and code tables are constant ROMs of up to 6,144 bits, which map to logic
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# floorplan
+-include $(WORK_HOME)/floorplan.mk
+export PIN_ORDER_FILE = $(flow_dir)/pin_order.cfg
+export FOOTPRINT_TCL = $(flow_dir)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(flow_dir)/pdn.tcl
+export PRE_FLOORPLAN_TCL = $(flow_dir)/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(flow_dir)/post_floorplan.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/post_global_place.tcl
+export SCAN_SCRIPT = $(project_dir)/scripts/scan_insert.tcl
+export POST_DETAIL_PLACE_TCL = $(flow_dir)/post_detail_place.tcl
+export SCAN_CHAINS = 16
+export SCAN_CFG_CLK_CHAINS = 14 15
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(flow_dir)/pre_final_report.tcl

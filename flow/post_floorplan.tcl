@@ -1,0 +1,2 @@
+source $::env(SCAN_SCRIPT)
+scan_swap

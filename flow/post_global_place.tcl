@@ -1,0 +1,3 @@
+source $::env(SCAN_SCRIPT)
+scan_stitch
+estimate_parasitics -placement

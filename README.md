@@ -1,0 +1,65 @@
+# hdr_to_sdr
+
+`hdr_to_sdr` is an ASAP7 hard macro that converts a PQ-coded BT.2020 video stream into BT.709 SDR codes at one
+pixel per cycle at 1.0 GHz. It decodes PQ with piecewise-quadratic evaluators, maps the primaries with a 3x3
+matrix, applies a tone curve indexed by the re-encoded peak component, encodes BT.709 and adds film grain scaled
+by the output luma. Between frames a sequencer builds the next curve from a 256-bin histogram of the peak with
+recursive smoothing and scene-cut reset. Eight SRAM macros hold the gain curve, the grain scale, the grain
+template and the histogram. Parameters and status are on an AXI4-Lite port clocked at 500 MHz.
+
+![placed layout](doc/layout.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), and the review of the plan is in
+[doc/design_review.rst](doc/design_review.rst). Every run that decided something has a record in [runs/](runs/).
+
+## Status
+
+The RTL, the model and the bench are complete, and the block is placed on its designed floorplan with
+positive slack at the slow corner. The clock tree, routing and the full sign-off run are in progress and not
+signed off. What is open is listed in [signoff/pending](signoff/pending) and below.
+
+| Target (the specification's) | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Core clock, slow corner setup | 1.0 ns | +25 ps placed, ideal clocks | r02, 0cd7b67 |
+| Latency, fixed | at most 42 cycles | 36, spread 0 | bench workload, 435f303 |
+| Throughput inside a frame | 1 pixel a cycle | 0 input stall cycles | bench workload, 435f303 |
+| Idle cycles between frames | at most 16,384 | 2,375 | bench workload, 435f303 |
+| Starting utilization | 52% | 51.3% | r02, 0cd7b67 |
+| SLVT share | at most 35% | 0.0% placed | r02, 0cd7b67 |
+| Size | about 50,000 cells | 72,585 cells at SEGMENTS 64 | r01 |
+| Insertion delay, skew | 350 ps, 80 ps | not measured yet | |
+| Static IR drop | 2% per rail | not measured yet | |
+| Outline | twice as wide as tall | 244.08 x 122.04 um die | r02 |
+
+## Tools
+
+The project needs, on the PATH: `signoff` (the sign-off command; only its SIGNOFF PASS signs the block off),
+OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), Verilator 5, Icarus Verilog,
+KLayout, Python 3 with NumPy, and GNU make.
+
+## Test
+
+The test command, which CI runs on a clean checkout:
+
+```
+make test
+```
+
+It runs the model's own tests, holds the generated tables and cases to their generators, runs
+`signoff run signoff/hdr_to_sdr.toml --only lock,design,bench,coverage,mutants`, takes the flow through
+placement with its constraint, macro and supply checks, holds the placed database to the floorplan and scan
+targets, runs `signoff run --early` on it, and shows each of the project's own checks failing on a bad input.
+
+## Build
+
+| Command | Result |
+|---|---|
+| `make tables cases` | regenerate the coefficient packages, tables and bench cases |
+| `make bench` | the bench runs under `signoff` |
+| `make place` | synthesis, floorplan, scan insertion and placement |
+| `make final` | clock tree, routing, fill and GDS |
+| `make own-checks` | SLVT share, utilization, scan shift, four-state reset simulation |
+| `make signoff` | everything to GDS, then the full sign-off and the own checks |
+
+Results go to `build/`, which is not part of the repository.
