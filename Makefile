@@ -2,6 +2,8 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 CONFIG = signoff/hdr_to_sdr.toml
 
+.DEFAULT_GOAL := all
+
 include flow/flow.mk
 include scripts/checks.mk
 

@@ -30,7 +30,7 @@ if {[info exists ::env(FLOW_SCAN_EN_FREE)]} {
   # scan_en itself switches only between shift and capture, at the shift period, so the flow
   # times it over ten clk cycles
   set_multicycle_path -setup 10 -from [get_ports scan_en]
-  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_multicycle_path -hold -end 9 -from [get_ports scan_en]
 } else {
   set_case_analysis 0 [get_ports scan_en]
 }

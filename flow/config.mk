@@ -59,6 +59,7 @@ export SCAN_CHAINS = 16
 export SCAN_CFG_CLK_CHAINS = 14 15
 
 # clock tree
+export PRE_CTS_TCL = $(flow_dir)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15

@@ -1,6 +1,5 @@
 # ORFS's own pin placement is skipped, because every pin is placed here from the pin order file
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]

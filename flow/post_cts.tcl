@@ -1,3 +1,78 @@
+global memory_clock_pins
+
+# memory clock pins on the register tree
+proc nearest_leaf_net {clock_name x y} {
+  set best NULL
+  set best_distance 1e18
+  foreach net [[ord::get_db_block] getNets] {
+    if {![regexp "^clknet_leaf_\[0-9\]+_${clock_name}_regs\$" [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+foreach entry $memory_clock_pins {
+  lassign $entry iterm net_name
+  lassign [$iterm getAvgXY] found x y
+  set leaf [nearest_leaf_net $net_name $x $y]
+  if {$leaf eq "NULL"} {
+    error "post_cts: no register tree leaf of $net_name for [[$iterm getInst] getName]"
+  }
+  $iterm connect $leaf
+  puts "post_cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+}
+
+# cfg_clk inside the clk range
+# Paths between the clocks are not retimed, so the shorter cfg_clk tree is delayed at its root until the
+# mean arrivals of the two clocks' registers are within one buffer of each other. The cfg_clk registers
+# are those of the AXI4-Lite slave, the register file and its reset tree.
+proc mean_register_arrival {want_cfg} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set name [get_full_name $pin]
+    if {[string match *u_icg* $name]} {
+      continue
+    }
+    if {[regexp {^(u_axil_slave|u_register_file|u_cfg_reset)} $name] != $want_cfg} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || [string match *INF $arrival]} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+set_propagated_clock [all_clocks]
+set port_box [[lindex [[[ord::get_db_block] findBTerm cfg_clk] getBPins] 0] getBBox]
+set root_location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2000.0}] 2.0]
+for {set stage 0} {$stage < 12} {incr stage} {
+  estimate_parasitics -placement
+  set gap [expr {[mean_register_arrival 0] - [mean_register_arrival 1]}]
+  puts "post_cts: clk mean arrival less cfg_clk mean arrival is [format %.1f $gap] ps"
+  if {$gap < 12} {
+    break
+  }
+  insert_buffer -net cfg_clk -buffer_cell BUFx4_ASAP7_75t_L -buffer_name cfg_clk_delay_$stage \
+    -net_name cfg_clk_delay_net_$stage -location $root_location
+}
+
 # port budgets follow the tree, so the constraints are read again once it is built
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
