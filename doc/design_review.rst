@@ -72,8 +72,9 @@ Plan review
    * - ``cfg_clk`` sinks up to 30 ps away from a 60 ps ``clk`` spread give 90 ps between registers on crossing
        paths.
      - minor
-     - Skew is measured over the sinks of both clocks together, and both clocks enter side by side.
-     - the project's insertion and skew script (not run yet, it needs the clock tree)
+     - Skew is measured over the sinks of both clocks together, both clocks enter side by side, and the
+       ``cfg_clk`` root is delayed into the ``clk`` range after the trees are built.
+     - the insertion and skew check, ``make clock-tree``
    * - The remap was to evaluate 256 grey pixels on one multiplier, about 1,280 cycles outside the gap budget.
      - minor
      - The remap runs in the curve's pass against a constant table of output code levels.
@@ -94,12 +95,13 @@ Second review
        stage, so a receiver that waits for ``m_pix_tvalid`` before raising ready hangs the output.
      - serious
      - The enable is low only when the output register and the skid buffer are both full.
-     - bench runs with ``stall=wait`` (ready only after valid)
+     - bench run ``case=stalls,stall=wait`` (the sink raises ready only after it sees valid)
    * - The percentile targets taken from the programmed frame size are never reached after a size change or an
        early start of frame.
      - serious
      - The histogram counts the pixels entered into each bank, and the targets come from that count.
-     - bench run ``malformed`` (early start of frame, short frame)
+     - bench runs ``malformed`` (early starts of frame) and ``axi`` (``PIXEL_TOTAL`` after a commit that changes
+       the frame)
    * - The gap copy or the copy after ``rst_n`` can take a half-written parameter set from the live registers.
      - serious
      - A commit copies the live registers into a committed set in one cycle, and both copies read only that set.
@@ -109,4 +111,5 @@ Second review
      - serious
      - Template reads are qualified by the pixel's valid bit, and the loader's write takes the port whenever no
        valid pixel needs that bank.
-     - bench run ``templates`` (a template starting right after the swap with the output stalled)
+     - an assertion in the template loader fails any bench run in which a template write meets a read on one bank; runs
+       ``stall=one``, ``stall=long`` and ``stall=alternate`` load templates while the output stalls

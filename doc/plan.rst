@@ -436,13 +436,54 @@ Floorplan
 ---------
 
 The outline is twice as wide as tall, sized for 52% utilization at the start of placement with scan flops and
-taps in. Data flows from west to east, and each macro pair stands beside the stage that uses it, flush with the
-core edge, its pin edge facing its logic across a channel of at least 10 um for hold buffers. The generator
-(``flow/floorplan.py``) derives the outline and the columns from the synthesized netlist and the macro
-footprints. Pixels enter on the west edge and leave on the east. The template stream and AXI4-Lite are on the
-north edge above their units, and both clocks enter side by side at the middle of the south edge. Power uses M1
-and M2 rails and an M8 and M9 mesh, with short M5 straps over each macro to its M4 supply pins. Signals use M1
-to M7.
+taps in. The first synthesis at ``SEGMENTS`` 64 gives 9,461 um2 of logic. The swap to scan flops adds 621 um2 and
+the eight macros take 4,775 um2, so 14,857 um2 at 52% asks for a core of 28,572 um2. Twice as wide as tall and
+rounded to the placement grid, the core is 241.38 x 119.61 um inside a die of 243.54 x 121.77 um. With the
+taps placed, utilization from the cells is 51.3% at the start of placement. The plan's estimate of 220 x 110 um
+assumed 7,000 um2 of logic.
+
+Data flows from west to east, and each macro pair stands beside the stage that uses it, flush with the core edge,
+its pin edge facing its logic across a channel for hold buffers. The generator (``flow/floorplan.py``) derives
+the columns from the macro footprints and the outline, each pair taking two macro widths and its channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Edge
+     - Left edge of the pair (um)
+     - Channel (um)
+   * - ``u_hist_bank``
+     - south
+     - 100.4
+     - 12
+   * - ``u_gain_bank``
+     - south
+     - 129.1
+     - 10
+   * - ``u_scale_bank``
+     - south
+     - 155.8
+     - 10
+   * - ``u_template_bank``
+     - north
+     - 182.6
+     - 10
+
+Pixels enter on the west edge and leave on the east. The template stream and AXI4-Lite are on the north edge
+above their units, and both clocks enter side by side at the middle of the south edge. The pin order is
+``flow/pin_order.cfg``. Power uses M1 and M2 rails and M9 straps 1.6 um wide at an 8 um pitch, fed at their ends
+on the north and south edges, joined by an M8 mesh at a 12 um pitch, with short M5 straps over each macro to its
+M4 supply pins. Signals use M1 to M7. The outline, the pins and the macro placement are frozen with the RTL.
+
+Clock trees
+-----------
+
+Clock wires are estimated on M5. The memory clock pins are taken off the net before the trees are built and
+joined to the nearest leaf of the register tree after it, so that a memory is clocked with the registers around
+it. The ``cfg_clk`` tree is shorter than the ``clk`` tree, so its root is delayed by buffers until the mean arrival
+of its registers is within one buffer of that of the ``clk`` registers. Insertion delay and skew are measured over
+the sinks of both clocks together, memories included.
 
 Timing
 ------
@@ -453,6 +494,12 @@ stage is designed to that figure, so each 24 x 16 multiply takes two stages. Fli
 LVT, and SLVT is used only where repair needs it, within 35% of the cells. The clock trees are built for 300 ps
 of insertion and 60 ps of skew at the slow corner, against the specification's 350 and 80 ps, with every
 ``cfg_clk`` sink inside the range of the ``clk`` sinks.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in this section. A later RTL change needs a reason from a run
+report, a review or a failing test, and is recorded in ``runs/``.
 
 Verification plan
 -----------------

@@ -11,6 +11,13 @@ proc place_edge_pin {name edge position die_width die_height} {
   set depth 0.192
   set width 0.024
   set track [expr {0.012 + round(($position - 0.012) / $pitch) * $pitch}]
+
+  # where two sections meet, the later pin moves on to the next free track
+  global used_tracks
+  while {[info exists used_tracks($edge,[format %.3f $track])]} {
+    set track [expr {$track + $pitch}]
+  }
+  set used_tracks($edge,[format %.3f $track]) 1
   switch $edge {
     W { set location [list [expr {$depth / 2}] $track] }
     E { set location [list [expr {$die_width - $depth / 2}] $track] }
@@ -37,6 +44,7 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
+array unset ::used_tracks
 set placed 0
 set index 0
 foreach section $sections {
