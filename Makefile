@@ -12,7 +12,7 @@ include scripts/checks.mk
 all: final
 
 # what CI runs on every landing
-test: model-test generated-check function flow-check own-checks-selftest
+test: model-test generated-check function flow-check early own-checks-selftest
 
 # generated sources, committed with their generators
 tables:

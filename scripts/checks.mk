@@ -4,7 +4,12 @@ checks_results = $(or $(flow_results),build/hdr_to_sdr/results/asap7/hdr_to_sdr/
 CHECKS_ODB ?= $(checks_results)/6_final.odb
 CHECKS_PLACED_ODB ?= $(checks_results)/3_place.odb
 CHECKS_SELFTEST_ODB ?= $(CHECKS_PLACED_ODB)
+CHECKS_TREE_ODB ?= $(checks_results)/4_cts.odb
+# the final database is timed with the flow's extraction, any other with a placement estimate
+CHECKS_SPEF ?= $(patsubst %.odb,%.spef,$(filter %6_final.odb,$(CHECKS_ODB)))
 UTILIZATION_BAND ?= 50 54
+CLOCK_INSERTION_LIMIT ?= 350
+CLOCK_SKEW_LIMIT ?= 80
 
 checks_openroad = openroad -no_init -exit -threads $(CHECKS_JOBS)
 # The shift takes under two thousand cycles, so the model is compiled without optimization, which cuts
@@ -30,11 +35,11 @@ checks_elaborate = yosys -q -p "read_liberty -lib $(checks_liberty_dir)/asap7sc7
 # where the silicon is reset. Set RESET_XCHECK_NETLIST to simulate another netlist.
 RESET_XCHECK_NETLIST ?= $(CHECKS_DIR)/reset_xcheck/rtl.v
 
-.PHONY: own-checks own-checks-selftest vt-mix utilization scan-shift reset-xcheck
+.PHONY: own-checks own-checks-selftest vt-mix utilization scan-shift reset-xcheck clock-tree
 
 # every check runs, and the target fails if any of them fails
 own-checks:
-	@status=0; for check in vt-mix utilization scan-shift reset-xcheck; do \
+	@status=0; for check in vt-mix utilization scan-shift reset-xcheck clock-tree; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "own checks: $$check FAIL"; status=1; }; done; \
 	exit $$status
 
@@ -71,8 +76,34 @@ reset-xcheck: $(CHECKS_DIR)/cells.v $(RESET_XCHECK_NETLIST)
 	  $(checks_macro_models) $(RESET_XCHECK_NETLIST) scripts/reset_xcheck/reset_xcheck_tb.sv
 	vvp -n $(CHECKS_DIR)/reset_xcheck/sim.vvp
 
+# insertion delay and skew over the sinks of both clocks, one session for each mode and corner
+clock_tree_run = FLOW_HOME=$(FLOW_HOME) CLOCK_TREE_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+  CLOCK_TREE_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(checks_openroad) scripts/clock_tree.tcl
+clock_tree_libraries = $(flow_orfs) print-SLOW_LIB_FILES print-FAST_LIB_FILES
+
+clock-tree:
+	rm -rf $(CHECKS_DIR)/clock_tree
+	mkdir -p $(CHECKS_DIR)/clock_tree
+	$(clock_tree_libraries) > $(CHECKS_DIR)/clock_tree/libraries.txt
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  log=$(CHECKS_DIR)/clock_tree/$$mode.$$corner.log; \
+	  CLOCK_TREE_ODB=$(CHECKS_ODB) CLOCK_TREE_SPEF=$(CHECKS_SPEF) CLOCK_TREE_SDC=constraints/$$mode.sdc \
+	    CLOCK_TREE_CORNER=$$corner CLOCK_TREE_LIBRARIES=$(CHECKS_DIR)/clock_tree/libraries.txt \
+	    CLOCK_TREE_TABLE=$(CHECKS_DIR)/clock_tree/table.txt $(clock_tree_run) > $$log 2>&1 || status=1; \
+	  grep "^clock tree" $$log | grep -v "^clock tree row" || echo "clock tree $$mode $$corner: FAIL, no result in $$log"; \
+	done; done; \
+	echo "clock tree table, arrivals in ps (slew for information):"; \
+	printf "%-6s %-6s %6s %9s %9s %9s %9s\n" mode corner sinks earliest latest skew slew; \
+	cat $(CHECKS_DIR)/clock_tree/table.txt 2>/dev/null; \
+	if [ $$status = 0 ]; then echo "clock tree: PASS"; else echo "clock tree: FAIL"; fi; \
+	exit $$status
+
+# the self-test takes the database of the tree step, and builds it if missing
+$(CHECKS_TREE_ODB):
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cts
+
 # Each check must fail on its bad input, with its own message, so that a crash does not count.
-own-checks-selftest: $(CHECKS_DIR)/cells.v
+own-checks-selftest: $(CHECKS_DIR)/cells.v $(CHECKS_TREE_ODB)
 	rm -rf $(checks_selftest)
 	mkdir -p $(checks_selftest)/rtl
 
@@ -103,4 +134,14 @@ own-checks-selftest: $(CHECKS_DIR)/cells.v
 	  $(checks_macro_models) $(checks_selftest)/rtl.v scripts/reset_xcheck/reset_xcheck_tb.sv
 	! vvp -n $(checks_selftest)/reset_xcheck.vvp > $(checks_selftest)/reset_xcheck.log 2>&1
 	grep "unknown:.* cfg_rvalid" $(checks_selftest)/reset_xcheck.log
+
+	@echo "self-test: clock tree with a register on its clock port and a memory clock pin off the tree"
+	BAD_ODB=$(CHECKS_TREE_ODB) BAD_OUTPUT=$(checks_selftest) $(checks_openroad) scripts/clock_tree_bad_input.tcl
+	$(clock_tree_libraries) > $(checks_selftest)/libraries.txt
+	! CLOCK_TREE_ODB=$(checks_selftest)/clock_tree_bad.odb CLOCK_TREE_SDC=constraints/func.sdc CLOCK_TREE_CORNER=slow \
+	  CLOCK_TREE_LIBRARIES=$(checks_selftest)/libraries.txt $(clock_tree_run) > $(checks_selftest)/clock_tree.log 2>&1
+	grep -F "earliest" $(checks_selftest)/clock_tree.log | grep -F "ps at $$(cat $(checks_selftest)/clock_tree_moved.txt)"
+	grep "skew .* is over $(CLOCK_SKEW_LIMIT) ps" $(checks_selftest)/clock_tree.log
+	grep "register or memory clock pins on no clock tree (1)" $(checks_selftest)/clock_tree.log
+	grep "clock tree func slow: FAIL" $(checks_selftest)/clock_tree.log
 	@echo "self-test: every check fails on its bad input"

@@ -4,7 +4,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# usage: klayout -zz -r scripts/layout_image.py -rd layout=FILE.def|FILE.gds -rd image=FILE.png
+# usage: klayout -zz -r scripts/layout_image.py -rd layout=FILE.def|FILE.gds -rd image=FILE.png [-rd width=PIXELS]
 platform = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms', 'asap7')
 lef_dir = os.path.join(platform, 'lef')
 lefs = [os.path.join(lef_dir, 'asap7_tech_1x_201209.lef')]
@@ -30,7 +30,8 @@ for layer in view.each_layer():
         layer.visible = False
 
 view.zoom_fit()
-view.save_image(image, 1600, 800)
+pixels = int(globals().get('width', 1600))
+view.save_image(image, pixels, pixels // 2)
 if not os.path.exists(image):
     sys.exit('layout_image: no image written')
 print(f'layout_image: wrote {image}')

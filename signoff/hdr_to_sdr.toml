@@ -5,10 +5,14 @@ patience = 4
 # cfg_clk is clk divided by two outside the block, with edges at fixed places
 related_clocks = [["clk", "cfg_clk"]]
 
+# the flow's WORK_HOME; another run's folder is given with -D work=FOLDER
+[vars]
+work = "build/hdr_to_sdr"
+
 [files]
-synth = "build/hdr_to_sdr/results/asap7/hdr_to_sdr/base/1_2_yosys.v"
-odb = "build/hdr_to_sdr/results/asap7/hdr_to_sdr/base/6_final.odb"
-gds = "build/hdr_to_sdr/results/asap7/hdr_to_sdr/base/6_final.gds"
+synth = "$work/results/asap7/hdr_to_sdr/base/1_2_yosys.v"
+odb = "$work/results/asap7/hdr_to_sdr/base/6_final.odb"
+gds = "$work/results/asap7/hdr_to_sdr/base/6_final.gds"
 
 [[mode]]
 name = "func"

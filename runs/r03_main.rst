@@ -1,0 +1,107 @@
+r03: first full pass, clock trees to routing
+============================================
+
+The frozen RTL (commit 435f303) at ``SEGMENTS`` 64 was taken from synthesis to routing with 8 threads, using the
+flow of commit 9703b70. Synthesis gave 71,870 cells (sign-off's count, ``size`` check passed). The floorplan
+generator gave a die of 243.54 x 121.77 um.
+
+Clock trees
+-----------
+
+The first attempt used the stock tree builder with the platform's clock wire estimate and the memory clock pins
+on the net. The builder put the clock gates and the memories on one macro tree and inserted 61 delay buffers on
+the register tree to balance it against the gated subtrees:
+
+.. code-block:: text
+
+   [INFO CTS-0033] Balancing latency for clock clk
+   [INFO CTS-0036]  inserted 61 delay buffers
+   cts final report_wns: wns max -390.55
+
+The run was stopped. Trial trees on the placed database, each about two minutes in a scratch session, compared
+the options below. Arrivals are at the slow corner with placement parasitics, over register and memory clock
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - ``clk`` sinks (ps)
+     - ``cfg_clk`` sinks (ps)
+     - Skew over both (ps)
+   * - M5 wire estimate, memories off the tree
+     - 240 to 396 (memories not yet on the tree)
+     - 240 to 272
+     -
+   * - as above, ``-balance_levels``
+     - the same
+     - the same
+     -
+   * - as above, sink clusters of 24 within 40 um
+     - 240 to 403
+     - the same
+     -
+   * - M5 estimate, memories hung on the nearest register leaf, ``cfg_clk`` root delayed by three ``BUFx4``
+     - 312 to 396
+     - 314 to 345
+     - 84
+
+The last row became the flow (``flow/pre_cts.tcl``, ``flow/post_cts.tcl``). The latest sinks are the 593
+registers of the frame copy behind their clock gate, whose subtree spreads over the die because the copy feeds
+every unit. The tree is therefore about 46 ps over the 350 ps insertion cap and 4 ps over the 80 ps skew cap in
+this estimate, and the measured figures after routing are in the sign-off table below.
+
+After the tree, with the constraints read again:
+
+.. code-block:: text
+
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 4535 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 8914 hold buffers.
+
+Most hold endpoints are memory inputs (the macros' 50 ps hold at every corner), scan paths and paths between
+the clocks.
+
+Global routing
+--------------
+
+Global routing first stopped with ``GRT-0080`` because two north-edge pins shared a track at 145.01 um
+(``cfg_irq``, the last AXI4-Lite pin, and ``s_grain_tready``, the first template pin). The pin script now moves a
+pin whose track is taken on to the next free track. For this run the clock-tree database was patched in the same
+way (``s_grain_tready`` moved by one 48 nm track) rather than placed again, so a clean rebuild of this commit
+places the cells slightly differently from r03.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              636896        206108           32.36%             0 /  0 /  0
+   M3              859913        225925           26.27%             0 /  0 /  0
+   M4              665373         70199           10.55%             0 /  0 /  0
+   Total          3885532        538210           13.85%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 431743 um
+   [INFO RSZ-0032] Inserted 943 hold buffers.
+   global route report_worst_slack: worst slack max 0.87
+
+Detailed routing
+----------------
+
+Detailed routing started from the global route with 0 overflow. Its first iteration had reached 90% with 7,841
+markers when the session that ran it ended, so no routed database, GDS or sign-off run exists for r03. The
+insertion and skew check (``make clock-tree``) was run on the clock-tree database, with placement parasitics:
+
+.. code-block:: text
+
+   clock tree func slow: clk 7248 sinks, earliest 312.0 ps, latest 396.4 ps, skew 84.3 ps
+   clock tree func slow: cfg_clk 1286 sinks, earliest 313.9 ps, latest 344.8 ps, skew 30.9 ps
+   clock tree func fast: clk 7248 sinks, earliest 199.1 ps, latest 268.0 ps, skew 68.9 ps
+   clock tree func fast: cfg_clk 1286 sinks, earliest 193.6 ps, latest 215.0 ps, skew 21.4 ps
+
+So the tree misses the 350 ps insertion cap by 46 ps and the 80 ps skew cap by 4 ps at the slow corner, in both
+modes, and meets both at the fast one. The SLVT share after the tree is 4.16% of 80,048 cells.
+
+Next
+----
+
+- Shorten the frame copy's gated subtree, the latest branch, for example by splitting its clock gate by region
+  so that each subtree is local, or by building that subtree with the nearest register leaf as its root.
+- Finish detailed routing, fill and GDS, then run the whole sign-off and list every miss with its figure.

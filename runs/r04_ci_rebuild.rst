@@ -1,0 +1,22 @@
+r04: the CI flow from a clean build
+===================================
+
+``make flow-check early`` was run from a clean synthesis of the frozen RTL with the flow of commit 8bfd004
+(6 threads), as CI runs it. It confirms that the corrected pin rule places every pin on its own track and that the
+placed design meets the floorplan, scan and constraint targets.
+
+.. code-block:: text
+
+   utilization at the start of placement: 51.94%
+   utilization placed: 51.42%
+   placed check shift.sdc: PASS
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 18 s
+   PASS  exceptions   3 of 3 items passed, 122 s
+   PASS  constrained  19 of 19 items passed, 122 s
+   PASS  sdc          21 of 21 items passed, 122 s
+   figures: timed_endpoints=35776 exceptions=2 excepted_endpoints=0
+
+``make own-checks-selftest`` was then run on this placed database, and each of the project's own checks (SLVT
+share, utilization, scan shift, four-state reset simulation, insertion and skew) failed on its bad input as
+intended.

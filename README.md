@@ -7,7 +7,7 @@ by the output luma. Between frames a sequencer builds the next curve from a 256-
 recursive smoothing and scene-cut reset. Eight SRAM macros hold the gain curve, the grain scale, the grain
 template and the histogram. Parameters and status are on an AXI4-Lite port clocked at 500 MHz.
 
-![placed layout](doc/layout.png)
+![the block after clock tree synthesis](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -15,22 +15,32 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The RTL, the model and the bench are complete, and the block is placed on its designed floorplan with
-positive slack at the slow corner. The clock tree, routing and the full sign-off run are in progress and not
-signed off. What is open is listed in [signoff/pending](signoff/pending) and below.
+The block is **not signed off**. The RTL is frozen (see the specification's RTL freeze section), and the model,
+the bench, coverage and mutants pass under `signoff`. The frozen RTL has been taken through the clock tree and
+global routing with setup met. Detailed routing, fill, GDS and the full `signoff run` on the routed database have
+not completed yet. The clock tree misses the insertion and skew caps, as listed in
+[signoff/pending](signoff/pending).
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner setup | 1.0 ns | +25 ps placed, ideal clocks | r02, 0cd7b67 |
+| Core clock, setup at the slow corner | 1.0 ns | +0.9 ps at global route, estimated parasitics | r03, 435f303 |
+| Insertion delay, both clocks together | 350 ps | 396.4 ps, slow corner, placement parasitics (missed) | r03, 435f303 |
+| Skew, both clocks together, memories in | 80 ps | 84.3 ps, slow corner (missed) | r03, 435f303 |
 | Latency, fixed | at most 42 cycles | 36, spread 0 | bench workload, 435f303 |
 | Throughput inside a frame | 1 pixel a cycle | 0 input stall cycles | bench workload, 435f303 |
 | Idle cycles between frames | at most 16,384 | 2,375 | bench workload, 435f303 |
-| Starting utilization | 52% | 51.3% | r02, 0cd7b67 |
-| SLVT share | at most 35% | 0.0% placed | r02, 0cd7b67 |
-| Size | about 50,000 cells | 72,585 cells at SEGMENTS 64 | r01 |
-| Insertion delay, skew | 350 ps, 80 ps | not measured yet | |
+| Starting utilization | 52% | 51.9% | CI flow rebuild, 8bfd004 |
+| SLVT share | at most 35% | 4.16% after the clock tree | r03, 435f303 |
+| Size | about 50,000 cells | 71,870 cells at SEGMENTS 64 | r03, 435f303 |
+| Coverage | 90% lines and branches | 97.7% lines, 97.3% branches | signoff coverage, 420fcb7 |
+| Mutants | 85% and 70% | 28 of 30, 17 of 20 (seeds 1 and 2) | signoff mutants, 420fcb7 |
 | Static IR drop | 2% per rail | not measured yet | |
-| Outline | twice as wide as tall | 244.08 x 122.04 um die | r02 |
+| Outline | twice as wide as tall | 243.54 x 121.77 um die | r03 |
+
+The project's own checks (`make own-checks`) cover what `signoff` does not measure: the SLVT share, utilization
+from the cells, insertion delay and skew over both clocks at every corner and mode, a scan shift through all 16
+chains, and a four-state Icarus simulation of both resets. `make own-checks-selftest` shows each of them failing
+on a bad input.
 
 ## Tools
 
