@@ -20,3 +20,10 @@ placed design meets the floorplan, scan and constraint targets.
 ``make own-checks-selftest`` was then run on this placed database, and each of the project's own checks (SLVT
 share, utilization, scan shift, four-state reset simulation, insertion and skew) failed on its bad input as
 intended.
+
+The flow's own checks were each seen to fail once on copies of the placed design: ``scripts/check_placed.tcl``
+reported "34 unconstrained endpoints" with the pixel output delays dropped, "STA-0366 port not found" with a
+constraint on a port that does not exist, the orientation, overlaps and DPL-0033 with a gain bank turned to R90,
+and "1 supply pins on no supply net" with one cell's VDD disconnected. ``scripts/check_floorplan.py`` reported
+"is MY, so its pins face away from the channel" with ``u_gain_bank[1]`` flipped. These copies were made by hand
+and are not part of CI.
