@@ -42,6 +42,25 @@ from the cells, insertion delay and skew over both clocks at every corner and mo
 chains, and a four-state Icarus simulation of both resets. `make own-checks-selftest` shows each of them failing
 on a bad input.
 
+## Open items and known weaknesses
+
+- Detailed routing, fill, GDS, IR drop and the full `signoff run` on the routed database have not completed
+  (runs/r03). No figure of a routed database exists yet.
+- The clock tree misses the insertion cap by 46 ps and the skew cap by 4 ps at the slow corner. The latest branch
+  is the frame copy's gated subtree, which spans the die.
+- The design is about 45% over the planned 50,000 cells. The color matrix is 40% of the pixel pipe.
+- The locked `cells` figure of 100,000 is twice the planned size, so the size check is looser than the
+  requirements state (signoff/pending).
+- Mutant survivors: a busy bit duplicated by three parallel encoders, a histogram write clock inverted in
+  simulation (every same-address read is forwarded), extra read enables on idle memories, the loader's beat index
+  in discard mode, and the remap's write of scale word 255, which no pixel reads. They are not caught by any port
+  test.
+- The peak code of a linear 0 is 19, so black pixels count in histogram bin 1.
+- Icarus cannot read the packed-array packages, so the four-state reset simulation runs on the RTL as Yosys
+  elaborates it.
+- ORFS rebuilds from synthesis when an input's date changes, not only its content. `make test` takes about
+  40 minutes, about 25 of them synthesis and placement.
+
 ## Tools
 
 The project needs, on the PATH: `signoff` (the sign-off command; only its SIGNOFF PASS signs the block off),
