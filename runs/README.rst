@@ -40,12 +40,12 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      - ``r02_trial_placement.rst``
    * - r03
      - 435f303, 9703b70 and 8bfd004's pin rule
-     - detailed routing, first iteration (not finished)
+     - detailed routing, second optimization iteration (not finished)
      - +0.9 at global route
      - 0
      - 9,857 hold buffers inserted (8,914 after the tree, 943 after global route)
      - 0
-     - 7,841 router markers at 90% of the first iteration
+     - 1,909 router markers after the first optimization iteration (16,373 before)
      - 80,048 cells after the tree, SLVT 4.16%
      - ``r03_main.rst``
    * - r04

@@ -85,8 +85,20 @@ places the cells slightly differently from r03.
 Detailed routing
 ----------------
 
-Detailed routing started from the global route with 0 overflow. Its first iteration had reached 90% with 7,841
-markers when the session that ran it ended, so no routed database, GDS or sign-off run exists for r03. The
+Detailed routing started from the global route with 0 overflow. The markers fell from 16,373 after the first
+pass to 1,909 after the first optimization iteration, most of them end-of-line keep-out and spacing on M2 at pin
+access:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16373.
+   eolKeepOut           0   5247      0    469      0    171      0      4      0      0
+   Short                0   1650     37    451      4     22      4      7      0      0
+   [INFO DRT-0267] cpu time = 02:51:56, elapsed time = 00:22:38, memory = 22844.42 (MB), peak = 24294.95 (MB)
+   [INFO DRT-0199]   Number of violations = 1909.
+
+The session that ran it ended during the second optimization iteration, so no routed database, GDS or sign-off
+run exists for r03. The
 insertion and skew check (``make clock-tree``) was run on the clock-tree database, with placement parasitics:
 
 .. code-block:: text
