@@ -439,7 +439,7 @@ The outline is twice as wide as tall, sized for 52% utilization at the start of 
 taps in. The first synthesis at ``SEGMENTS`` 64 gives 9,461 um2 of logic. The swap to scan flops adds 621 um2 and
 the eight macros take 4,775 um2, so 14,857 um2 at 52% asks for a core of 28,572 um2. Twice as wide as tall and
 rounded to the placement grid, the core is 241.38 x 119.61 um inside a die of 243.54 x 121.77 um. With the
-taps placed, utilization from the cells is 51.3% at the start of placement. The plan's estimate of 220 x 110 um
+taps placed, utilization from the cells is 51.3% at the start of placement. The first estimate of 220 x 110 um
 assumed 7,000 um2 of logic.
 
 Data flows from west to east, and each macro pair stands beside the stage that uses it, flush with the core edge,
