@@ -40,13 +40,13 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      - ``r02_trial_placement.rst``
    * - r03
      - 435f303, 9703b70 and 8bfd004's pin rule
-     - detailed routing, second optimization iteration (not finished)
-     - +0.9 at global route
+     - GDS
+     - 0 (worst +38.2 at the final report)
      - 0
-     - 9,857 hold buffers inserted (8,914 after the tree, 943 after global route)
+     - +7.8 at the fast corner; 9,857 hold buffers
      - 0
-     - 1,909 router markers after the first optimization iteration (16,373 before)
-     - 80,048 cells after the tree, SLVT 4.16%
+     - 0 router markers
+     - 15,955 um2, 55% utilization; SLVT 4.16% after the tree
      - ``r03_main.rst``
    * - r04
      - 435f303, 8bfd004

@@ -97,8 +97,30 @@ access:
    [INFO DRT-0267] cpu time = 02:51:56, elapsed time = 00:22:38, memory = 22844.42 (MB), peak = 24294.95 (MB)
    [INFO DRT-0199]   Number of violations = 1909.
 
-The session that ran it ended during the second optimization iteration, so no routed database, GDS or sign-off
-run exists for r03. The
+Routing then converged to 0 markers, and fill, the final report and the GDS followed (about 1 h 45 min from the
+clock tree to GDS with 8 threads). The flow's final report, which reads one SPEF for both corners:
+
+.. code-block:: text
+
+   finish report_tns: tns max 0.00
+   finish report_worst_slack: worst slack max 38.18
+   finish report_checks -path_delay min: 7.77 slack (MET), corner fast
+   Design area 15955 um^2 55% utilization.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The insertion and skew check on ``6_final.odb`` with the flow's SPEF:
+
+.. code-block:: text
+
+   func  slow  8534 sinks  earliest 281.0  latest 368.8  skew 87.9
+   func  fast  8534 sinks  earliest 179.3  latest 247.6  skew 68.3
+
+The routed tree misses the insertion cap by 19 ps and the skew cap by 8 ps at the slow corner. The 27 sinks over
+350 ps are 18 ``peak_encoder`` registers, 6 of the curve engine and three memories. The 83 sinks more than 80 ps
+before the latest are mostly ``grain_synth`` registers. The worst clock-pin slew is 91 ps at the slow corner,
+against the sign-off command's 60 ps at the typical corner, which the whole sign-off run will judge.
+
+The whole ``signoff run`` on this database has not been run yet. The
 insertion and skew check (``make clock-tree``) was run on the clock-tree database, with placement parasitics:
 
 .. code-block:: text
@@ -116,4 +138,4 @@ Next
 
 - Shorten the frame copy's gated subtree, the latest branch, for example by splitting its clock gate by region
   so that each subtree is local, or by building that subtree with the nearest register leaf as its root.
-- Finish detailed routing, fill and GDS, then run the whole sign-off and list every miss with its figure.
+- Run the whole sign-off on the routed database and list every miss with its figure.

@@ -89,7 +89,8 @@ clock-tree:
 	  log=$(CHECKS_DIR)/clock_tree/$$mode.$$corner.log; \
 	  CLOCK_TREE_ODB=$(CHECKS_ODB) CLOCK_TREE_SPEF=$(CHECKS_SPEF) CLOCK_TREE_SDC=constraints/$$mode.sdc \
 	    CLOCK_TREE_CORNER=$$corner CLOCK_TREE_LIBRARIES=$(CHECKS_DIR)/clock_tree/libraries.txt \
-	    CLOCK_TREE_TABLE=$(CHECKS_DIR)/clock_tree/table.txt $(clock_tree_run) > $$log 2>&1 || status=1; \
+	    CLOCK_TREE_TABLE=$(CHECKS_DIR)/clock_tree/table.txt CLOCK_TREE_ARRIVALS=$(CHECKS_DIR)/clock_tree/$$mode.$$corner.arrivals \
+	    $(clock_tree_run) > $$log 2>&1 || status=1; \
 	  grep "^clock tree" $$log | grep -v "^clock tree row" || echo "clock tree $$mode $$corner: FAIL, no result in $$log"; \
 	done; done; \
 	echo "clock tree table, arrivals in ps (slew for information):"; \

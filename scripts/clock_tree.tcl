@@ -398,6 +398,16 @@ if {[info exists range(clk)] && [info exists range(cfg_clk)]} {
   puts "$label: cfg_clk sinks [expr {$inside ? "inside" : "outside"}] the range of the clk sinks, for information"
 }
 
+# every arrival, for triage
+if {[info exists ::env(CLOCK_TREE_ARRIVALS)]} {
+  set handle [open $::env(CLOCK_TREE_ARRIVALS) w]
+  foreach entry $all {
+    lassign $entry arrival full_name
+    puts $handle [format "%.1f %s %s" $arrival [lindex [dict get $sinks $full_name] 0] $full_name]
+  }
+  close $handle
+}
+
 # row of the table
 set row [format "%-6s %-6s %6d %9.1f %9.1f %9.1f %9.1f" $mode $corner [llength $all] $earliest $latest $skew $worst_slew]
 puts "clock tree row: $row"

@@ -7,7 +7,7 @@ by the output luma. Between frames a sequencer builds the next curve from a 256-
 recursive smoothing and scene-cut reset. Eight SRAM macros hold the gain curve, the grain scale, the grain
 template and the histogram. Parameters and status are on an AXI4-Lite port clocked at 500 MHz.
 
-![the block after clock tree synthesis](doc/layout.png)
+![the routed block](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -16,16 +16,17 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The block is **not signed off**. The RTL is frozen (see the specification's RTL freeze section), and the model,
-the bench, coverage and mutants pass under `signoff`. The frozen RTL has been taken through the clock tree and
-global routing with setup met. Detailed routing, fill, GDS and the full `signoff run` on the routed database have
-not completed yet. The clock tree misses the insertion and skew caps, as listed in
-[signoff/pending](signoff/pending).
+the bench, coverage and mutants pass under `signoff`. The frozen RTL has been routed to GDS with 0 router markers and
+setup and hold met in the flow's final report. The full `signoff run` on the routed database has not been run
+yet. The clock tree misses the insertion and skew caps, as listed in [signoff/pending](signoff/pending).
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 1.0 ns | +0.9 ps at global route, estimated parasitics | r03, 435f303 |
-| Insertion delay, both clocks together | 350 ps | 396.4 ps, slow corner, placement parasitics (missed) | r03, 435f303 |
-| Skew, both clocks together, memories in | 80 ps | 84.3 ps, slow corner (missed) | r03, 435f303 |
+| Core clock, setup at the slow corner | 1.0 ns | +38.2 ps, flow's final report (not sign-off) | r03, 435f303 |
+| Hold at the fast corner | 0 | +7.8 ps, flow's final report | r03, 435f303 |
+| Router markers | 0 | 0 | r03, 435f303 |
+| Insertion delay, both clocks together | 350 ps | 368.8 ps, slow corner, routed with the flow's SPEF (missed) | r03, 435f303 |
+| Skew, both clocks together, memories in | 80 ps | 87.9 ps, slow corner, routed (missed) | r03, 435f303 |
 | Latency, fixed | at most 42 cycles | 36, spread 0 | bench workload, 435f303 |
 | Throughput inside a frame | 1 pixel a cycle | 0 input stall cycles | bench workload, 435f303 |
 | Idle cycles between frames | at most 16,384 | 2,375 | bench workload, 435f303 |
@@ -44,10 +45,10 @@ on a bad input.
 
 ## Open items and known weaknesses
 
-- Detailed routing, fill, GDS, IR drop and the full `signoff run` on the routed database have not completed
-  (runs/r03). No figure of a routed database exists yet.
-- The clock tree misses the insertion cap by 46 ps and the skew cap by 4 ps at the slow corner. The latest branch
-  is the frame copy's gated subtree, which spans the die.
+- The full `signoff run` (timing with sign-off's own extraction, IR drop, DRC, LVS, gate simulation,
+  equivalence) has not been run on the routed database of runs/r03.
+- The routed clock tree misses the insertion cap by 19 ps and the skew cap by 8 ps at the slow corner, and its
+  worst clock-pin slew (91 ps at slow) may exceed sign-off's 60 ps limit at the typical corner.
 - The design is about 45% over the planned 50,000 cells. The color matrix is 40% of the pixel pipe.
 - The locked `cells` figure of 100,000 is twice the planned size, so the size check is looser than the
   requirements state (signoff/pending).
