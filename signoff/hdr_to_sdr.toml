@@ -45,3 +45,8 @@ reason = "the scan chains are stitched on the database after global placement"
 what = "constant_output"
 names = ["m_pix_tdata[31]", "m_pix_tdata[30]"]
 reason = "the two top bits of the output word pad three 10-bit components and are zero by the interface"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so the low bit of each response is zero by the interface"
