@@ -4,30 +4,33 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails and M9 straps
+# one grid from the rails to M9
 # The M9 straps are fed only at their ends on the north and south edges, so they carry the whole
-# current along the block and take two fifths of M9. Rails reach M9 through via stacks two cuts wide
-# to keep most of M3 to M7 free under each strap.
+# current along the block; they are 1.92 um wide, under the deck's 2 um, and take half of M9. M8 straps
+# join them across the macro wall of the scale and template pairs, which cuts every rail between the
+# south-east corner and the rest. The rails reach the straps through narrow M7 straps under each M9
+# strap, so that every via stack in the grid meets only straps of its own net: pdngen checks a stack
+# against the straps of its own grid, not against those of another.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0 -extend_to_boundary
+# centred under the M9 straps, whose centres lie 1.96 and 5.96 um into each 8 um pitch
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.456 -pitch 8.0 -offset 1.688
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.92 -spacing 2.08 -pitch 8.0 -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
-
-# M8 mesh
-# The macro wall of the scale and template pairs cuts every rail between the south-east corner and
-# the rest, so only M8 joins the M9 straps on its two sides. The M8 straps form a grid of their own,
-# because in the rails' grid pdngen looks for rails to M8 vias and stops (PDN-0179).
-define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width 1.6 -spacing 2.4 -pitch 12.0 -offset 3.0
-add_pdn_stripe -grid mesh -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0 -extend_to_boundary
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
+# two cut columns keep most of M3 to M6 free under each M7 strap; V6 cuts 45 nm apart at least
+add_pdn_connect -grid core -layers {M2 M7} -max_columns 2 -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # memory grid
-# short M5 straps cross the M4 supply pins of each memory and reach the M8 mesh above it
+# Short M5 straps cross the M4 supply pins of each memory, and short M6 straps join them to the M7
+# straps of the core grid, one cut layer up, so that no stack of this grid passes a core strap.
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid memory -layer M5 -width 0.408 -spacing 0.792 -pitch 2.4 -offset 0.6
+add_pdn_stripe -grid memory -layer M6 -width 0.288 -spacing 2.112 -pitch 4.8 -offset 1.2
 add_pdn_connect -grid memory -layers {M4 M5}
-add_pdn_connect -grid memory -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid memory -layers {M5 M6}
+add_pdn_connect -grid memory -layers {M6 M7} -cut_pitch {0.34 0.08}
