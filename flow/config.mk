@@ -60,10 +60,21 @@ export SCAN_CFG_CLK_CHAINS = 14 15
 
 # clock tree
 export PRE_CTS_TCL = $(flow_dir)/pre_cts.tcl
+# SLVT buffers keep insertion within the plan's 300 ps; small clusters and short buffer distance keep
+# the gated subtrees' leaves alike
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+  BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_CLUSTER_SIZE = 16
+export CTS_BUF_DISTANCE = 60
+export CLOCK_BALANCE_TCL = $(flow_dir)/clock_balance.tcl
+export CLOCK_BALANCE_WINDOW = 70
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+# the memory data pins missed hold by 2 ps at sign-off with 15 ps of margin (r03)
+export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(flow_dir)/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(flow_dir)/post_final_report.tcl

@@ -73,6 +73,10 @@ for {set stage 0} {$stage < 12} {incr stage} {
     -net_name cfg_clk_delay_net_$stage -location $root_location
 }
 
+# early sinks delayed to the latest ones
+source $::env(CLOCK_BALANCE_TCL)
+clock_balance::run $::env(CLOCK_BALANCE_WINDOW)
+
 # port budgets follow the tree, so the constraints are read again once it is built
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
