@@ -44,8 +44,11 @@ function:
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(flow_results)/3_place.odb
 
+# the command and the project's own checks both run, and the target fails if either fails
 signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 ci:
 	.ci/run
