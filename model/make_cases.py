@@ -589,6 +589,27 @@ def build_axi(case):
     case.settle()
     case.read_named('SCENE_CUTS', 'PERCENTILES', 'STATUS', 'CTRL')
 
+    # last pixel held by the output at each stage in turn, with a CLIP change pending for the gap
+    # every other frame clips to a range above white, so the held pixel shows which copy clipped it
+    held = variant(second, width=3, height=1)
+    case.program(held)
+    case.pixels(frame_beats(width, height, 'ramps', 45))
+    case.settle()
+    clips = [(1000, 1023), (held.clip_min, held.clip_max)]
+    for delay in range(35):
+        clip_min, clip_max = clips[delay % 2]
+        case.write(ADDRESS['CLIP'], (clip_max << 16) | clip_min)
+        case.write(ADDRESS['CTRL'], 0x5)
+        frame = frame_beats(3, 1, 'noise', 100 + delay)
+        case.hold_output(True)
+        case.pixels(frame[:2])
+        case.wait(delay)
+        case.pixels(frame[2:])
+        case.wait(64)
+        case.hold_output(False)
+        case.settle()
+    case.read_named('FRAME_COUNT', 'PIXEL_TOTAL', 'CLIP', 'STATUS')
+
     # format interrupt from a dropped pixel
     case.write(ADDRESS['IRQ_STATUS'], 0x7)
     case.write(ADDRESS['IRQ_ENABLE'], 0x2)
