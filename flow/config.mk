@@ -67,8 +67,9 @@ export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_CLUSTER_SIZE = 16
 export CTS_BUF_DISTANCE = 60
+export CLOCK_GATE_RADIUS = 60
 export CLOCK_BALANCE_TCL = $(flow_dir)/clock_balance.tcl
-export CLOCK_BALANCE_WINDOW = 70
+export CLOCK_BALANCE_WINDOW = 55
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
 # the memory data pins missed hold by 2 ps at sign-off with 15 ps of margin (r03)

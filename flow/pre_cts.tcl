@@ -21,46 +21,138 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "pre_cts: [llength $memory_clock_pins] memory clock pins taken off the tree"
 
-# clock gates at the middle of their registers
-# The placer puts a clock gate next to its enable logic, which can lie far from the registers it clocks;
-# the gated subtree then starts with a long wire, and its far leaves arrive last. Each gate moves to the
-# mean position of its sinks before the tree is built, and the rows are legalized again.
-set moved_gates 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+# clock gates split by region
+# The placer puts a clock gate next to its enable logic, and some gates clock registers spread over most of the
+# block, so their subtrees start with long wires and their far leaves arrive last. The sinks of each gate are
+# split into regions of at most CLOCK_GATE_RADIUS um around their middle, by k-means. The gate moves to the
+# middle of its largest region, and a copy of it, on the same clock, enable and test enable, clocks each other
+# region from that region's middle. The rows are legalized again afterwards.
+proc sink_regions {points radius} {
+  set count [llength $points]
+  for {set regions 1} {$regions <= 6} {incr regions} {
+    # farthest-point seeds, then ten rounds of k-means
+    set centers [list [lindex $points 0]]
+    while {[llength $centers] < $regions} {
+      set best_point ""
+      set best_distance -1
+      foreach point $points {
+        set nearest 1e18
+        foreach center $centers {
+          set nearest [expr {min($nearest, abs([lindex $point 0] - [lindex $center 0]) + abs([lindex $point 1] - [lindex $center 1]))}]
+        }
+        if {$nearest > $best_distance} {
+          set best_distance $nearest
+          set best_point $point
+        }
+      }
+      lappend centers $best_point
+    }
+    for {set round 0} {$round < 10} {incr round} {
+      set members [lrepeat $regions {}]
+      set index 0
+      foreach point $points {
+        set nearest 1e18
+        set chosen 0
+        for {set k 0} {$k < $regions} {incr k} {
+          set center [lindex $centers $k]
+          set distance [expr {abs([lindex $point 0] - [lindex $center 0]) + abs([lindex $point 1] - [lindex $center 1])}]
+          if {$distance < $nearest} {
+            set nearest $distance
+            set chosen $k
+          }
+        }
+        lset members $chosen [concat [lindex $members $chosen] $index]
+        incr index
+      }
+      set centers {}
+      foreach group $members {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $group {
+          set sum_x [expr {$sum_x + [lindex $points $member 0]}]
+          set sum_y [expr {$sum_y + [lindex $points $member 1]}]
+        }
+        set size [expr {max(1, [llength $group])}]
+        lappend centers [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+      }
+    }
+    set widest 0
+    for {set k 0} {$k < $regions} {incr k} {
+      set center [lindex $centers $k]
+      foreach member [lindex $members $k] {
+        set point [lindex $points $member]
+        set widest [expr {max($widest, abs([lindex $point 0] - [lindex $center 0]) + abs([lindex $point 1] - [lindex $center 1]))}]
+      }
+    }
+    if {$widest <= $radius} {
+      break
+    }
   }
-  set out [$inst findITerm GCLK]
-  set net [$out getNet]
+  return [list $centers $members]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set radius [expr {$::env(CLOCK_GATE_RADIUS) * $dbu}]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach inst $gates {
+  set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL"} {
     continue
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
+  set sinks {}
+  set points {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} {
-      continue
-    }
     if {[$iterm getInst] eq $inst} {
       continue
     }
     set box [[$iterm getInst] getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    incr count
+    lappend sinks $iterm
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
   }
-  if {$count == 0} {
+  if {[llength $sinks] == 0} {
     continue
   }
+  lassign [sink_regions $points $radius] centers members
+
+  # the gate keeps its largest region
+  set largest 0
+  for {set k 1} {$k < [llength $members]} {incr k} {
+    if {[llength [lindex $members $k]] > [llength [lindex $members $largest]]} {
+      set largest $k
+    }
+  }
   set box [$inst getBBox]
-  set old_x [$box xMin]
-  set old_y [$box yMin]
-  set new_x [expr {round($sum_x / $count - [$box getDX] / 2.0)}]
-  set new_y [expr {round($sum_y / $count - [$box getDY] / 2.0)}]
-  $inst setLocation $new_x $new_y
-  incr moved_gates
-  puts "pre_cts: [$inst getName] moved [format %.1f [expr {(abs($new_x - $old_x) + abs($new_y - $old_y)) / 1000.0}]] um to the middle of $count sinks"
+  set half_x [expr {[$box getDX] / 2.0}]
+  set half_y [expr {[$box getDY] / 2.0}]
+  for {set k 0} {$k < [llength $members]} {incr k} {
+    lassign [lindex $centers $k] x y
+    set gate $inst
+    if {$k != $largest} {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_region$k"]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set region_net [odb::dbNet_create $block "[$net getName]_region$k"]
+      [$gate findITerm GCLK] connect $region_net
+      foreach member [lindex $members $k] {
+        set iterm [lindex $sinks $member]
+        $iterm disconnect
+        $iterm connect $region_net
+      }
+      incr copies
+    }
+    $gate setLocation [expr {round($x - $half_x)}] [expr {round($y - $half_y)}]
+    $gate setPlacementStatus PLACED
+  }
+  puts "pre_cts: [$inst getName] clocks [llength $sinks] sinks in [llength $members] regions"
 }
-puts "pre_cts: $moved_gates clock gates moved"
+global_connect
+puts "pre_cts: [llength $gates] clock gates placed, $copies copies for far regions"
 detailed_placement
