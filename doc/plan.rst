@@ -472,9 +472,41 @@ the columns from the macro footprints and the outline, each pair taking two macr
 
 Pixels enter on the west edge and leave on the east. The template stream and AXI4-Lite are on the north edge
 above their units, and both clocks enter side by side at the middle of the south edge. The pin order is
-``flow/pin_order.cfg``. Power uses M1 and M2 rails and M9 straps 1.6 um wide at an 8 um pitch, fed at their ends
-on the north and south edges, joined by an M8 mesh at a 12 um pitch, with short M5 straps over each macro to its
-M4 supply pins. Signals use M1 to M7. The outline, the pins and the macro placement are frozen with the RTL.
+``flow/pin_order.cfg``. The outline, the pins and the macro placement are frozen with the RTL.
+
+The supply grid is one grid from the rails to M9, so that every via stack meets only straps of its own net.
+Signals use M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+   * - M7
+     - straps under the M9 straps, joined to the rails by stacks two cuts wide
+     - 0.544
+     - 8
+   * - M8
+     - straps across the macro wall
+     - 1.6
+     - 12
+   * - M9
+     - straps fed at their ends on the north and south edges
+     - 1.92
+     - 8
+   * - M5, M6
+     - short straps over each memory, from its M4 supply pins to the M7 straps
+     - 0.408, 0.288
+     - 2.4, 4.8
+
+The M9 straps carry the block's whole current from the edges, so they are as wide as the deck allows (2 um) less
+a margin, and take half of M9.
 
 Clock trees
 -----------
@@ -485,13 +517,23 @@ it. The ``cfg_clk`` tree is shorter than the ``clk`` tree, so its root is delaye
 of its registers is within one buffer of that of the ``clk`` registers. Insertion delay and skew are measured over
 the sinks of both clocks together, memories included.
 
+Some clock gates clock registers spread over most of the block (the frame copy's 593 registers span 210 um).
+Before the trees are built, the sinks of each gate are split by k-means into regions no wider than 60 um from
+their middle, and each region beyond the first gets a copy of the gate at its middle, on the same clock, enable
+and test enable. The tree buffers are SLVT, in clusters of 16 sinks at most 30 um across. After the tree, every
+sink more than 55 ps before the latest one gets ``BUFx4f`` delay buffers ahead of it, or ahead of its leaf
+driver when the whole leaf is early. The last hold misses after routing are mended by delay buffers on the
+routed database, ahead of the filler cells.
+
 Timing
 ------
 
 At the slow corner (SS, 0.63 V, 100 C) a ``clk`` cycle of 1,000 ps less 30 ps of uncertainty, 60 ps of skew,
 the scan flop's setup (22 ps) and clock-to-output (88 ps) and the 5% derates leaves about 750 ps of logic. Every
-stage is designed to that figure, so each 24 x 16 multiply takes two stages. Flip-flops and clock buffers are
-LVT, and SLVT is used only where repair needs it, within 35% of the cells. The clock trees are built for 300 ps
+stage is designed to that figure, so each 24 x 16 multiply takes two stages. Flip-flops are LVT, and SLVT is
+used for the clock tree buffers and where repair needs it, within 35% of the cells. With LVT tree buffers the
+placed estimate of insertion was 36 ps later for the same tree (``runs/r05_clean_rebuild.rst``), over this
+section's budget. The clock trees are built for 300 ps
 of insertion and 60 ps of skew at the slow corner, against the specification's 350 and 80 ps, with every
 ``cfg_clk`` sink inside the range of the ``clk`` sinks.
 
