@@ -12,7 +12,6 @@ namespace eval hold_eco {
 
 proc hold_eco::extract {label} {
   set spef $::env(RESULTS_DIR)/5_2_route_$label.spef
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner $::env(CORNERS) {
@@ -105,7 +104,9 @@ proc hold_eco::repair {margin cell step} {
   return $inserted
 }
 
+set_cmd_units -time ps
 set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
 hold_eco::extract before
 hold_eco::report "routed"
 
