@@ -137,12 +137,10 @@ if {$inserted > 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
   if {[check_antennas]} {
     repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-      -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
   }
   global_connect
   hold_eco::extract after
