@@ -7,7 +7,7 @@ CONFIG = signoff/hdr_to_sdr.toml
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all test tables cases generated-check model-test bench function early signoff ci clean
+.PHONY: all test tables cases generated-check model-test bench function early signoff layout-image ci clean
 
 all: final
 
@@ -49,6 +49,10 @@ signoff: final
 	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# the routed layout picture of the README, written from the final DEF
+layout-image:
+	klayout -zz -r scripts/layout_image.py -rd layout=$(flow_results)/6_final.def -rd image=doc/layout.png
 
 ci:
 	.ci/run

@@ -76,13 +76,6 @@ export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 
-# routing
-# the last hold misses are mended on the routed database, ahead of the filler cells
-export PRE_FILLCELL_TCL = $(flow_dir)/hold_eco.tcl
-export HOLD_ECO_MARGIN = 15
-export HOLD_ECO_CELL = BUFx2_ASAP7_75t_L
-export HOLD_ECO_STEP = 9
-
 # final report
 export PRE_FINAL_REPORT_TCL = $(flow_dir)/pre_final_report.tcl
 export POST_FINAL_REPORT_TCL = $(flow_dir)/post_final_report.tcl

@@ -8,14 +8,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M9 straps are fed only at their ends on the north and south edges, so they carry the whole
 # current along the block; they are 1.92 um wide, under the deck's 2 um, and take half of M9. M8 straps
 # join them across the macro wall of the scale and template pairs, which cuts every rail between the
-# south-east corner and the rest. The rails reach the straps through narrow M7 straps under each M9
-# strap, so that every via stack in the grid meets only straps of its own net: pdngen checks a stack
-# against the straps of its own grid, not against those of another.
+# south-east corner and the rest. The rails reach M8 through narrow M7 straps, so that every via stack in
+# the grid meets only straps of its own net: pdngen checks a stack against the straps of its own grid,
+# not against those of another. Each net has an M7 strap every 6 um, so that the 8 um of rail in every
+# macro channel meets both nets; at an 8 um pitch the VSS rails between the template macros had no
+# strap of their own and dropped 2.08%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# centred under the M9 straps, whose centres lie 1.96 and 5.96 um into each 8 um pitch
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.456 -pitch 8.0 -offset 1.688
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.456 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.92 -spacing 2.08 -pitch 8.0 -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,11 +1,16 @@
 global memory_clock_pins
 
 # memory clock pins on the register tree
-proc nearest_leaf_net {clock_name x y} {
+# Each memory takes a leaf of its own: two memories on one leaf slowed its far register clock pins to
+# 82 ps of slew at the typical corner (r06).
+proc nearest_leaf_net {clock_name x y taken} {
   set best NULL
   set best_distance 1e18
   foreach net [[ord::get_db_block] getNets] {
     if {![regexp "^clknet_leaf_\[0-9\]+_${clock_name}_regs\$" [$net getName]]} {
+      continue
+    }
+    if {[lsearch -exact $taken [$net getName]] >= 0} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -23,14 +28,23 @@ proc nearest_leaf_net {clock_name x y} {
   return $best
 }
 
+set leaf_of [dict create]
+set taken {}
 foreach entry $memory_clock_pins {
   lassign $entry iterm net_name
   lassign [$iterm getAvgXY] found x y
-  set leaf [nearest_leaf_net $net_name $x $y]
+  set memory [[$iterm getInst] getName]
+  if {[dict exists $leaf_of $memory]} {
+    set leaf [dict get $leaf_of $memory]
+  } else {
+    set leaf [nearest_leaf_net $net_name $x $y $taken]
+  }
   if {$leaf eq "NULL"} {
     error "post_cts: no register tree leaf of $net_name for [[$iterm getInst] getName]"
   }
   $iterm connect $leaf
+  dict set leaf_of $memory $leaf
+  lappend taken [$leaf getName]
   puts "post_cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
 }
 

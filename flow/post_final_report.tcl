@@ -9,6 +9,9 @@ foreach corner $::env(CORNERS) {
 }
 foreach corner $::env(CORNERS) {
   foreach delay {max min} {
+    set stream [open $report a]
+    puts $stream "$corner corner, [dict get {max setup min hold} $delay]"
+    close $stream
     report_checks -path_delay $delay -scenes $corner -format slack_only -digits 1 >> $report
   }
 }
