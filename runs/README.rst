@@ -58,3 +58,23 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      -
      - utilization 51.94% at the start of placement, 51.42% placed
      - ``r04_ci_rebuild.rst``
+   * - r05
+     - 435f303, 6efbacd
+     - clock tree (stopped in global routing for r06)
+     - 
+     - 
+     - -47.0 after the tree's repair (placement estimate); 12,841 hold buffers
+     - 
+     - 
+     - 83,922 cells after the tree
+     - ``r05_clean_rebuild.rst``
+   * - r06
+     - 435f303, dacc164 (fill and GDS at ea69f11 without its hold ECO)
+     - GDS and sign-off
+     - +17.0 (sign-off, SS); +17.0 in the flow's report
+     - 0
+     - +10.6 (sign-off, FF); +5.7 in the flow's report; 15,864 hold buffers
+     - 0
+     - 0 router markers; sign-off drc passed
+     - 16,404 um2, 57% of the core; SLVT 1.17%
+     - ``r06_gate_regions.rst``

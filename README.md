@@ -15,28 +15,31 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen (see the specification's RTL freeze section), and the model,
-the bench, coverage and mutants pass under `signoff`. The frozen RTL has been routed to GDS with 0 router markers and
-setup and hold met in the flow's final report. The full `signoff run` on the routed database has not been run
-yet. The clock tree misses the insertion and skew caps, as listed in [signoff/pending](signoff/pending).
+The block is **not signed off**. The RTL is frozen (see the specification's RTL freeze section). On the routed
+database of run r06, `signoff run` passed 26 groups, timing, LVS, DRC and gate-level simulation among them, and
+failed two checks by small margins: static VSS drop (2.08% against 2%) and clock-pin slew at two registers
+(82 ps against 60 ps at the typical corner). Both stand in [signoff/pending](signoff/pending) with their cause.
+The project's own checks all passed on that database.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 1.0 ns | +38.2 ps, flow's final report (not sign-off) | r03, 435f303 |
-| Hold at the fast corner | 0 | +7.8 ps, flow's final report | r03, 435f303 |
-| Router markers | 0 | 0 | r03, 435f303 |
-| Insertion delay, both clocks together | 350 ps | 368.8 ps, slow corner, routed with the flow's SPEF (missed) | r03, 435f303 |
-| Skew, both clocks together, memories in | 80 ps | 87.9 ps, slow corner, routed (missed) | r03, 435f303 |
+| Core clock, setup | 1.0 ns | +17.0 ps at SS (sign-off) | r06, dacc164 |
+| Hold | 0 | +10.6 ps at FF (sign-off) | r06, dacc164 |
+| Router markers, DRC | 0, no class beyond a stock block's | 0, sign-off drc passed | r06, dacc164 |
+| LVS | clean | sign-off lvs passed | r06, dacc164 |
+| Insertion delay, both clocks together | 350 ps | 304.2 ps at the slow corner, routed, flow's SPEF | r06, dacc164 |
+| Skew, both clocks together, memories in | 80 ps | 69.9 ps at the slow corner, routed | r06, dacc164 |
+| Clock-pin slew | 60 ps at TT | 82.2 ps at 2 of 8,524 pins (missed) | r06, dacc164 |
+| Static IR drop | 2% per rail | VDD 1.38%, VSS 2.08% (missed) | r06, dacc164 |
 | Latency, fixed | at most 42 cycles | 36, spread 0 | bench workload, 435f303 |
 | Throughput inside a frame | 1 pixel a cycle | 0 input stall cycles | bench workload, 435f303 |
 | Idle cycles between frames | at most 16,384 | 2,375 | bench workload, 435f303 |
-| Starting utilization | 52% | 51.9% | CI flow rebuild, 8bfd004 |
-| SLVT share | at most 35% | 4.16% after the clock tree | r03, 435f303 |
-| Size | about 50,000 cells | 71,870 cells at SEGMENTS 64 | r03, 435f303 |
+| Starting utilization | 52% | 51.42% from the cells, placed | r06, dacc164 |
+| SLVT share | at most 35% | 1.17% | r06, dacc164 |
+| Size | about 50,000 cells | 72,577 cells synthesized, 86,966 routed | r06, dacc164 |
 | Coverage | 90% lines and branches | 97.7% lines, 97.3% branches | signoff coverage, 420fcb7 |
-| Mutants | 85% and 70% | 28 of 30, 17 of 20 (seeds 1 and 2) | signoff mutants, 420fcb7 |
-| Static IR drop | 2% per rail | not measured yet | |
-| Outline | twice as wide as tall | 243.54 x 121.77 um die | r03 |
+| Mutants | 85% and 70% | 29 of 30, 19 of 20 | signoff mutants, ee3798e |
+| Outline | twice as wide as tall | 243.54 x 121.77 um die (29,656 um2), core 241.38 x 119.61 um (28,871 um2) | r06 |
 
 The project's own checks (`make own-checks`) cover what `signoff` does not measure: the SLVT share, utilization
 from the cells, insertion delay and skew over both clocks at every corner and mode, a scan shift through all 16
@@ -45,22 +48,25 @@ on a bad input.
 
 ## Open items and known weaknesses
 
-- The full `signoff run` (timing with sign-off's own extraction, IR drop, DRC, LVS, gate simulation,
-  equivalence) has not been run on the routed database of runs/r03.
-- The routed clock tree misses the insertion cap by 19 ps and the skew cap by 8 ps at the slow corner, and its
-  worst clock-pin slew (91 ps at slow) may exceed sign-off's 60 ps limit at the typical corner.
-- The design is about 45% over the planned 50,000 cells. The color matrix is 40% of the pixel pipe.
-- The locked `cells` figure of 100,000 is twice the planned size, so the size check is looser than the
-  requirements state (signoff/pending).
-- Mutant survivors: a busy bit duplicated by three parallel encoders, a histogram write clock inverted in
-  simulation (every same-address read is forwarded), extra read enables on idle memories, the loader's beat index
-  in discard mode, and the remap's write of scale word 255, which no pixel reads. They are not caught by any port
-  test.
+- Static VSS drop and two clock pins' slew miss their limits on r06 (signoff/pending). r07 carries a fix for
+  each, an M7 strap of each net every 6 um and a register leaf of its own for each memory clock pin.
+- The sign-off record (`runs/signoff.csv`) is written only by a run with `--record`, which has not been made.
+- The design is about 45% over the planned 50,000 cells. The color matrix is 40% of the pixel pipe. The locked
+  `cells` figure of 100,000 is twice the planned size, so the size check is looser than the requirements state
+  (signoff/pending).
+- Hold repair needs about 15,900 buffers, most of them on scan paths, which are timed at the functional period.
+- A hold ECO on the routed database was tried and dropped: its reroute in a new session routed every net over
+  the existing wires (runs/r06_gate_regions.rst). The last hold misses are left to repair after global routing.
+- `cfg_clk` registers arrive up to 8 ps before the earliest `clk` register at the slow corner, against the
+  specification's aim that every `cfg_clk` sink lies inside the `clk` range.
+- Two mutants survive and are equivalent at the ports: the histogram write clock inverted (every same-address
+  read is forwarded, or reads the unwritten half of the word), and the loader's beat count in discard mode,
+  which is set again on every entry into loading.
 - The peak code of a linear 0 is 19, so black pixels count in histogram bin 1.
 - Icarus cannot read the packed-array packages, so the four-state reset simulation runs on the RTL as Yosys
   elaborates it.
-- ORFS rebuilds from synthesis when an input's date changes, not only its content. `make test` takes about
-  40 minutes, about 25 of them synthesis and placement.
+- ORFS rebuilds from synthesis when an input's date changes, not only its content, and it does not follow the
+  hook scripts: after a change to one, the results from its stage on must be removed by hand.
 
 ## Tools
 
@@ -89,6 +95,7 @@ targets, runs `signoff run --early` on it, and shows each of the project's own c
 | `make bench` | the bench runs under `signoff` |
 | `make place` | synthesis, floorplan, scan insertion and placement |
 | `make final` | clock tree, routing, fill and GDS |
+| `make layout-image` | the routed picture, `doc/layout.png`, from the final DEF |
 | `make own-checks` | SLVT share, utilization, scan shift, four-state reset simulation |
 | `make signoff` | everything to GDS, then the full sign-off and the own checks |
 
