@@ -58,6 +58,19 @@ Hold repair after the tree inserted 12,627 buffers and stopped at -45.7 ps at ``
 with setup at +0.55 ps, and 0 overflow. Detailed routing went from 18,990 markers after the first pass to 0
 after 19 passes, at up to 26 GB of memory.
 
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              636965        207475           32.57%             0 /  0 /  0
+   M3              804565        226092           28.10%             0 /  0 /  0
+   M4              665667         71418           10.73%             0 /  0 /  0
+   M5              628155         24676            3.93%             0 /  0 /  0
+   M6              534191         18784            3.52%             0 /  0 /  0
+   M7              464357           289            0.06%             0 /  0 /  0
+   [INFO DRT-0199]   Number of violations = 18990.
+   [INFO DRT-0199]   Number of violations = 4202.
+   [INFO DRT-0199]   Number of violations = 0.
+
 A hold ECO ahead of the filler cells (``flow/hold_eco.tcl`` at ea69f11) found 15 endpoints under 15 ps and put
 14 delay buffers in. Its ``detailed_route`` in the new session routed every net again over the existing wires
 and reached 1,921,294 markers in the first pass, so it was stopped, and the database went to fill and GDS
