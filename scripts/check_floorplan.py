@@ -15,7 +15,8 @@ BANKS = {"hist": ("fakeregfile_128x64", "S"), "gain": ("fakeram7_256x32", "S"),
          "scale": ("fakeram7_256x32", "S"), "template": ("fakeram_256x128", "N")}
 SOUTH_ORDER = ["hist", "gain", "scale"]
 SIGNAL_LAYERS = {f"M{level}" for level in range(1, 8)}
-SUPPLY_LAYERS = {"M1", "M2", "M5", "M8", "M9"}
+# rails, the memories' M5 and M6 straps, the M7 straps that take the rails to M8, and the M8 and M9 mesh
+SUPPLY_LAYERS = {"M1", "M2", "M5", "M6", "M7", "M8", "M9"}
 CHAINS = 16
 
 failures = []
