@@ -489,9 +489,9 @@ Signals use M1 to M7.
      - 0.018
      - 0.54
    * - M7
-     - straps under the M9 straps, joined to the rails by stacks two cuts wide
+     - straps joined to the rails by stacks two cuts wide, one of each net over every macro channel
      - 0.544
-     - 8
+     - 6
    * - M8
      - straps across the macro wall
      - 1.6
