@@ -78,3 +78,13 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      - 0 router markers; sign-off drc passed
      - 16,404 um2, 57% of the core; SLVT 1.17%
      - ``r06_gate_regions.rst``
+   * - r07
+     - 435f303, d9d30f4
+     - GDS and sign-off
+     - +19.1 (sign-off, SS); +19.1 in the flow's report
+     - 0
+     - +12.0 (sign-off, FF); +10.3 in the flow's report; 15,677 hold buffers
+     - 0
+     - 0 router markers; sign-off drc passed
+     - 16,389 um2, 57% of the core; SLVT 1.18%
+     - ``r07_channel_straps.rst``

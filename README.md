@@ -16,30 +16,31 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The block is **not signed off**. The RTL is frozen (see the specification's RTL freeze section). On the routed
-database of run r06, `signoff run` passed 26 groups, timing, LVS, DRC and gate-level simulation among them, and
-failed two checks by small margins: static VSS drop (2.08% against 2%) and clock-pin slew at two registers
-(82 ps against 60 ps at the typical corner). Both stand in [signoff/pending](signoff/pending) with their cause.
-The project's own checks all passed on that database.
+database of run r07, `signoff run` passes every group but one: a single clock pin has 60.6 ps of slew at the
+typical corner against 60 ps. That item stands open in [signoff/pending](signoff/pending), so the verdict is
+SIGNOFF OPEN, not PASS. The project's own checks all pass on that database. The run's figures are recorded in
+[runs/signoff.csv](runs/signoff.csv).
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 1.0 ns | +17.0 ps at SS (sign-off) | r06, dacc164 |
-| Hold | 0 | +10.6 ps at FF (sign-off) | r06, dacc164 |
-| Router markers, DRC | 0, no class beyond a stock block's | 0, sign-off drc passed | r06, dacc164 |
-| LVS | clean | sign-off lvs passed | r06, dacc164 |
-| Insertion delay, both clocks together | 350 ps | 304.2 ps at the slow corner, routed, flow's SPEF | r06, dacc164 |
-| Skew, both clocks together, memories in | 80 ps | 69.9 ps at the slow corner, routed | r06, dacc164 |
-| Clock-pin slew | 60 ps at TT | 82.2 ps at 2 of 8,524 pins (missed) | r06, dacc164 |
-| Static IR drop | 2% per rail | VDD 1.38%, VSS 2.08% (missed) | r06, dacc164 |
+| Core clock, setup | 1.0 ns | +19.1 ps at SS (sign-off) | r07, d9d30f4 |
+| Hold | 0 | +12.0 ps at FF (sign-off) | r07, d9d30f4 |
+| Router markers, DRC | 0, no class beyond a stock block's | 0, sign-off drc passed | r07, d9d30f4 |
+| LVS | clean | sign-off lvs passed | r07, d9d30f4 |
+| Insertion delay, both clocks together | 350 ps | 293.6 ps at the slow corner, routed, flow's SPEF | r07, d9d30f4 |
+| Skew, both clocks together, memories in | 80 ps | 63.7 ps at the slow corner, routed | r07, d9d30f4 |
+| Clock-pin slew | 60 ps at TT | 60.6 ps at 1 of 8,524 pins (missed) | r07, d9d30f4 |
+| Static IR drop | 2% per rail | VDD 1.87%, VSS 1.20% | r07, d9d30f4 |
 | Latency, fixed | at most 42 cycles | 36, spread 0 | bench workload, 435f303 |
 | Throughput inside a frame | 1 pixel a cycle | 0 input stall cycles | bench workload, 435f303 |
 | Idle cycles between frames | at most 16,384 | 2,375 | bench workload, 435f303 |
-| Starting utilization | 52% | 51.42% from the cells, placed | r06, dacc164 |
-| SLVT share | at most 35% | 1.17% | r06, dacc164 |
-| Size | about 50,000 cells | 72,577 cells synthesized, 86,966 routed | r06, dacc164 |
+| Starting utilization | 52% | 51.42% from the cells, placed | r07, d9d30f4 |
+| SLVT share | at most 35% | 1.18% | r07, d9d30f4 |
+| Size | about 50,000 cells | 72,577 cells synthesized, 86,766 routed | r07, d9d30f4 |
+| Power | | 76.2 mW (sign-off's estimate, macros as the limits state) | r07, d9d30f4 |
 | Coverage | 90% lines and branches | 97.7% lines, 97.3% branches | signoff coverage, 420fcb7 |
 | Mutants | 85% and 70% | 29 of 30, 19 of 20 | signoff mutants, ee3798e |
-| Outline | twice as wide as tall | 243.54 x 121.77 um die (29,656 um2), core 241.38 x 119.61 um (28,871 um2) | r06 |
+| Outline | twice as wide as tall | 243.54 x 121.77 um die (29,656 um2), core 241.38 x 119.61 um (28,871 um2) | r07 |
 
 The project's own checks (`make own-checks`) cover what `signoff` does not measure: the SLVT share, utilization
 from the cells, insertion delay and skew over both clocks at every corner and mode, a scan shift through all 16
@@ -48,17 +49,18 @@ on a bad input.
 
 ## Open items and known weaknesses
 
-- Static VSS drop and two clock pins' slew miss their limits on r06 (signoff/pending). r07 carries a fix for
-  each, an M7 strap of each net every 6 um and a register leaf of its own for each memory clock pin.
-- The sign-off record (`runs/signoff.csv`) is written only by a run with `--record`, which has not been made.
+- One clock pin (`u_histogram.write_valid`) has 60.6 ps of slew at the typical corner, against 60 ps. Its leaf
+  also clocks both ports of `u_hist_bank[0]` (signoff/pending).
 - The design is about 45% over the planned 50,000 cells. The color matrix is 40% of the pixel pipe. The locked
   `cells` figure of 100,000 is twice the planned size, so the size check is looser than the requirements state
   (signoff/pending).
-- Hold repair needs about 15,900 buffers, most of them on scan paths, which are timed at the functional period.
+- Hold repair needs about 15,700 buffers, most of them on scan paths, which are timed at the functional period.
 - A hold ECO on the routed database was tried and dropped: its reroute in a new session routed every net over
-  the existing wires (runs/r06_gate_regions.rst). The last hold misses are left to repair after global routing.
-- `cfg_clk` registers arrive up to 8 ps before the earliest `clk` register at the slow corner, against the
-  specification's aim that every `cfg_clk` sink lies inside the `clk` range.
+  the existing wires (runs/r06_gate_regions.rst). The last hold misses are left to repair after global routing,
+  and no scripted ECO stage exists yet.
+- VDD drop rose from 1.38% (r06) to 1.87% (r07) with the denser M7 straps, and where it peaks was not examined.
+- `cfg_clk` registers arrive up to 4.6 ps before the earliest `clk` register at the slow corner (r07), against
+  the specification's aim that every `cfg_clk` sink lies inside the `clk` range.
 - Two mutants survive and are equivalent at the ports: the histogram write clock inverted (every same-address
   read is forwarded, or reads the unwritten half of the word), and the loader's beat count in discard mode,
   which is set again on every entry into loading.
