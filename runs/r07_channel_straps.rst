@@ -75,7 +75,16 @@ Sign-off
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL hdr_to_sdr (not signed off): 26 passed; failed: ir; open: clocks
 
-The ``ir`` failure was only the stale pending row, which was then removed. All 26 other groups passed, among them
+The ``ir`` failure was only the stale pending row, which was then removed. The second run (12 jobs, same
+database, compared with the record) ended:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 487 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN hdr_to_sdr (not signed off): 28 passed; open: clocks
+
+ All 26 other groups passed, among them
 slack, lvs, drc (65 of 325 windows), routing, gatesim, equiv (``scan_en`` at 0), power and mutants.
 
 .. list-table:: Worst slack in sign-off's reports (ps)

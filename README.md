@@ -16,8 +16,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The block is **not signed off**. The RTL is frozen (see the specification's RTL freeze section). On the routed
-database of run r07, `signoff run` passes every group but one: a single clock pin has 60.6 ps of slew at the
-typical corner against 60 ps. That item stands open in [signoff/pending](signoff/pending), so the verdict is
+database of run r07, `signoff run` passes 28 groups and leaves one open: a single clock pin has 60.6 ps of slew
+at the typical corner against 60 ps. That item stands in [signoff/pending](signoff/pending), so the verdict is
 SIGNOFF OPEN, not PASS. The project's own checks all pass on that database. The run's figures are recorded in
 [runs/signoff.csv](runs/signoff.csv).
 
