@@ -3,9 +3,11 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR ?= build/kit_update
 KIT_BANNED = $(KIT_DIR)/banned_masters.txt
 KIT_SELFTEST_DIR = $(KIT_DIR)/selftest
+KIT_FROZEN_ODB ?= $(or $(flow_results),build/hdr_to_sdr/results/asap7/hdr_to_sdr/base)/6_final.odb
+REF ?= $(KIT_FROZEN_ODB)
 kit_openroad = openroad -no_init -exit -threads 4
 
-.PHONY: kit-update kit-replace-proof kit-selftest
+.PHONY: kit-update kit-replace-proof banned-check macro-check kit-selftest
 
 # banned masters, scaled layer RC and scaled extraction rules, read from the kit on every run
 kit-update:
@@ -16,6 +18,14 @@ kit-update:
 kit-replace-proof: kit-update
 	FLOW_HOME=$(FLOW_HOME) KIT_BANNED=$(KIT_BANNED) KIT_PROOF_OUTPUT=$(KIT_DIR)/proof \
 	  $(kit_openroad) scripts/kit_replace_proof.tcl
+
+# every instance of a banned master in ODB
+banned-check: kit-update
+	BANNED_ODB=$(ODB) BANNED_LIST=$(KIT_BANNED) $(kit_openroad) scripts/check_banned.tcl
+
+# macro names, origins and orientations of ODB against REF, the frozen database unless given
+macro-check:
+	MACRO_ODB=$(ODB) MACRO_REFERENCE=$(REF) $(kit_openroad) scripts/check_macros.tcl
 
 # Each check must fail on its bad input with its own message, so that a crash does not count.
 kit-selftest: kit-update
@@ -30,4 +40,27 @@ kit-selftest: kit-update
 	  > $(KIT_SELFTEST_DIR)/proof.log 2>&1
 	grep "Unproven .*u_AOI32xp33_ASAP7_75t_L_Y_gold" $(KIT_SELFTEST_DIR)/proof.log
 	grep "kit_replace proof: FAIL, the netlists before and after differ" $(KIT_SELFTEST_DIR)/proof.log
+	@echo "self-test: kit update with an unparsed line in a copy of the layer RC"
+	mkdir -p $(KIT_SELFTEST_DIR)/platform
+	ln -s $(FLOW_HOME)/platforms/asap7/lib $(KIT_SELFTEST_DIR)/platform/lib
+	cp $(FLOW_HOME)/platforms/asap7/config.mk $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(KIT_SELFTEST_DIR)/platform/
+	sed 's/^set_layer_rc -layer M4 .*/set_layer_rc -layer M4 -resistance/' $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  > $(KIT_SELFTEST_DIR)/platform/setRC.tcl
+	! $(PYTHON) scripts/kit_update.py --platform $(KIT_SELFTEST_DIR)/platform --output $(KIT_SELFTEST_DIR)/kit_update \
+	  > $(KIT_SELFTEST_DIR)/kit_update.log 2>&1
+	grep "kit_update: FAIL, .*setRC.tcl:[0-9]*: option -resistance without a value" $(KIT_SELFTEST_DIR)/kit_update.log
+
+	@echo "self-test: banned cells and macros on copies of the frozen database"
+	BAD_ODB=$(KIT_FROZEN_ODB) BAD_OUTPUT=$(KIT_SELFTEST_DIR) $(kit_openroad) scripts/kit_bad_inputs.tcl
+	! BANNED_ODB=$(KIT_SELFTEST_DIR)/banned.odb BANNED_LIST=$(KIT_BANNED) $(kit_openroad) scripts/check_banned.tcl \
+	  > $(KIT_SELFTEST_DIR)/banned.log 2>&1
+	sed -n 's/^banned cells: \(.* [A-Za-z0-9]*_ASAP7_75t_S*L\)$$/\1/p' $(KIT_SELFTEST_DIR)/banned.log | sort \
+	  > $(KIT_SELFTEST_DIR)/banned_listed.txt
+	sort $(KIT_SELFTEST_DIR)/banned_instances.txt | diff - $(KIT_SELFTEST_DIR)/banned_listed.txt
+	grep "banned cells: FAIL, $$(wc -l < $(KIT_SELFTEST_DIR)/banned_instances.txt) banned instances" $(KIT_SELFTEST_DIR)/banned.log
+	! MACRO_ODB=$(KIT_SELFTEST_DIR)/macros_changed.odb MACRO_REFERENCE=$(KIT_FROZEN_ODB) $(kit_openroad) \
+	  scripts/check_macros.tcl > $(KIT_SELFTEST_DIR)/macros.log 2>&1
+	grep -F "$$(sed -n 1p $(KIT_SELFTEST_DIR)/macros_changed.txt) is at" $(KIT_SELFTEST_DIR)/macros.log
+	grep -F "$$(sed -n 2p $(KIT_SELFTEST_DIR)/macros_changed.txt) is M" $(KIT_SELFTEST_DIR)/macros.log
+	grep "macros: FAIL, 2 differences" $(KIT_SELFTEST_DIR)/macros.log
 	@echo "self-test: every kit check fails on its bad input"
