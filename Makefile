@@ -6,6 +6,7 @@ CONFIG = signoff/hdr_to_sdr.toml
 
 include flow/flow.mk
 include scripts/checks.mk
+-include scripts/kit.mk scripts/eco.mk scripts/handoff.mk
 
 .PHONY: all test tables cases generated-check model-test bench function early signoff layout-image ci clean
 
