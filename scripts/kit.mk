@@ -5,9 +5,11 @@ KIT_BANNED = $(KIT_DIR)/banned_masters.txt
 KIT_SELFTEST_DIR = $(KIT_DIR)/selftest
 KIT_FROZEN_ODB ?= $(or $(flow_results),build/hdr_to_sdr/results/asap7/hdr_to_sdr/base)/6_final.odb
 REF ?= $(KIT_FROZEN_ODB)
+FINAL_ODB ?= $(KIT_FROZEN_ODB)
+HEADROOM_DIR ?= build/headroom
 kit_openroad = openroad -no_init -exit -threads 4
 
-.PHONY: kit-update kit-replace-proof banned-check macro-check kit-selftest
+.PHONY: kit-update kit-replace-proof headroom banned-check macro-check kit-selftest
 
 # banned masters, scaled layer RC and scaled extraction rules, read from the kit on every run
 kit-update:
@@ -18,6 +20,49 @@ kit-update:
 kit-replace-proof: kit-update
 	FLOW_HOME=$(FLOW_HOME) KIT_BANNED=$(KIT_BANNED) KIT_PROOF_OUTPUT=$(KIT_DIR)/proof \
 	  $(kit_openroad) scripts/kit_replace_proof.tcl
+
+# The frozen database timed with the scaled extraction rules next to the kit's, and the banned cells replaced on
+# a scratch copy. The clock tree rows come from the project's own script, whose exit status (its caps) is
+# left out here, so a missing row is the only failure.
+headroom_run = HEADROOM_DIR=$(HEADROOM_DIR) HEADROOM_ODB=$(HEADROOM_DIR)/final.odb HEADROOM_SDC=constraints/func.sdc \
+  HEADROOM_LIBRARIES=$(HEADROOM_DIR)/libraries.txt HEADROOM_KIT=$(KIT_DIR) HEADROOM_REPLACE=flow/kit_replace.tcl \
+  HEADROOM_SOURCE=$(FINAL_ODB) $(kit_openroad) scripts/headroom.tcl
+
+headroom: kit-update
+	test -r $(FINAL_ODB)
+	rm -rf $(HEADROOM_DIR)
+	mkdir -p $(HEADROOM_DIR)
+	cp $(FINAL_ODB) $(HEADROOM_DIR)/final.odb
+	$(flow_orfs) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-TC_NLDM_LIB_FILES print-ADDITIONAL_LIBS print-RCX_RULES \
+	  > $(HEADROOM_DIR)/flow_files.txt
+	grep -E "^(SLOW|FAST)_LIB_FILES: " $(HEADROOM_DIR)/flow_files.txt > $(HEADROOM_DIR)/libraries.txt
+	echo "TYPICAL_LIB_FILES: $$(sed -n 's/^\(TC_NLDM_LIB_FILES\|ADDITIONAL_LIBS\): //p' $(HEADROOM_DIR)/flow_files.txt | tr '\n' ' ')" \
+	  >> $(HEADROOM_DIR)/libraries.txt
+	test $$(wc -l < $(HEADROOM_DIR)/libraries.txt) = 3
+	sed -n 's/^RCX_RULES: //p' $(HEADROOM_DIR)/flow_files.txt > $(HEADROOM_DIR)/kit_rules.txt
+	test -r "$$(cat $(HEADROOM_DIR)/kit_rules.txt)"
+
+	HEADROOM_STEP=extract HEADROOM_RULES=$$(cat $(HEADROOM_DIR)/kit_rules.txt) HEADROOM_SPEF=$(HEADROOM_DIR)/kit.spef \
+	  $(headroom_run) > $(HEADROOM_DIR)/extract.kit.log 2>&1 || { tail -5 $(HEADROOM_DIR)/extract.kit.log; exit 1; }
+	HEADROOM_STEP=extract HEADROOM_RULES=$(KIT_DIR)/rcx_patterns_scaled.rules HEADROOM_SPEF=$(HEADROOM_DIR)/scaled.spef \
+	  $(headroom_run) > $(HEADROOM_DIR)/extract.scaled.log 2>&1 || { tail -5 $(HEADROOM_DIR)/extract.scaled.log; exit 1; }
+
+	@for parasitics in kit scaled; do for corner in slow fast typical; do \
+	  log=$(HEADROOM_DIR)/time.$$parasitics.$$corner.log; \
+	  HEADROOM_STEP=time HEADROOM_CORNER=$$corner HEADROOM_PARASITICS=$$parasitics \
+	    HEADROOM_SPEF=$(HEADROOM_DIR)/$$parasitics.spef $(headroom_run) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  grep "^headroom time: " $$log; \
+	  log=$(HEADROOM_DIR)/clock.$$parasitics.$$corner.log; \
+	  FLOW_HOME=$(FLOW_HOME) CLOCK_TREE_ODB=$(HEADROOM_DIR)/final.odb CLOCK_TREE_SPEF=$(HEADROOM_DIR)/$$parasitics.spef \
+	    CLOCK_TREE_SDC=constraints/func.sdc CLOCK_TREE_CORNER=$$corner CLOCK_TREE_LIBRARIES=$(HEADROOM_DIR)/libraries.txt \
+	    $(kit_openroad) scripts/clock_tree.tcl > $$log 2>&1; \
+	  grep "^clock tree row: " $$log | sed "s/^clock tree row: /$$parasitics /" >> $(HEADROOM_DIR)/clock.txt; \
+	  grep "^clock tree row: " $$log || { tail -5 $$log; exit 1; }; \
+	done; done
+
+	HEADROOM_STEP=replace $(headroom_run) > $(HEADROOM_DIR)/replace.log 2>&1 || { tail -5 $(HEADROOM_DIR)/replace.log; exit 1; }
+	HEADROOM_STEP=summary $(headroom_run) | grep -v "^OpenROAD\|^Features\|license\|^\[INFO ORD"
+	test -s $(HEADROOM_DIR)/summary.txt
 
 # every instance of a banned master in ODB
 banned-check: kit-update
