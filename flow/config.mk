@@ -70,10 +70,15 @@ export CTS_BUF_DISTANCE = 60
 export CLOCK_GATE_RADIUS = 60
 export CLOCK_BALANCE_TCL = $(flow_dir)/clock_balance.tcl
 export CLOCK_BALANCE_WINDOW = 55
+export MEMORY_CLOCK_BUFFER = BUFx4f_ASAP7_75t_SL
+export SCAN_ORDER_TCL = $(flow_dir)/scan_order.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
-# the memory data pins missed hold by 2 ps at sign-off with 15 ps of margin (r03)
-export HOLD_SLACK_MARGIN = 25
+# Hold slack after the tree, on the placement estimate, fell by up to 12 ps to sign-off's at the fast corner
+# on the endpoints near the margin (r07), and flat timing at the top reads hold inside a block 4 to 6 ps worse
+# than the block alone. At 25 ps the margin itself called for most hold buffers (9,720 endpoints after the tree
+# against 5,208 at 18 ps).
+export HOLD_SLACK_MARGIN = 18
 export SETUP_SLACK_MARGIN = 0
 
 # final report

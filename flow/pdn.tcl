@@ -27,9 +27,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # memory grid
 # Short M5 straps cross the M4 supply pins of each memory, and short M6 straps join them to the M7
-# straps of the core grid, one cut layer up, so that no stack of this grid passes a core strap.
+# straps of the core grid, one cut layer up, so that no stack of this grid passes a core strap. The halo is
+# 0.2 um because pdngen takes the core's via stacks out of a macro's halo widened by the strap: at 1 um the
+# VDD strap 1.02 um west of the east template macro lost 122 of its 222 stacks, and the rails in that
+# channel dropped 1.87% (r07). The rows stop 1 um from every macro, so no stack comes nearer than that.
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {0.2 0.2 0.2 0.2}
 add_pdn_stripe -grid memory -layer M5 -width 0.408 -spacing 0.792 -pitch 2.4 -offset 0.6
 add_pdn_stripe -grid memory -layer M6 -width 0.288 -spacing 2.112 -pitch 4.8 -offset 1.2
 add_pdn_connect -grid memory -layers {M4 M5}

@@ -28,24 +28,48 @@ proc nearest_leaf_net {clock_name x y taken} {
   return $best
 }
 
-set leaf_of [dict create]
-set taken {}
+# Each memory takes a buffer of its own, driven from the net that drives its nearest leaf, so that the memory
+# arrives with the leaves and adds no load to a register leaf. On a register leaf a memory slowed the far
+# register clock pins to 60.6 ps of slew at the typical corner (r07).
+set pins_of [dict create]
 foreach entry $memory_clock_pins {
   lassign $entry iterm net_name
+  dict lappend pins_of [[$iterm getInst] getName] $entry
+}
+set taken {}
+set buffered {}
+dict for {memory entries} $pins_of {
+  lassign [lindex $entries 0] iterm net_name
   lassign [$iterm getAvgXY] found x y
-  set memory [[$iterm getInst] getName]
-  if {[dict exists $leaf_of $memory]} {
-    set leaf [dict get $leaf_of $memory]
-  } else {
-    set leaf [nearest_leaf_net $net_name $x $y $taken]
-  }
+  set leaf [nearest_leaf_net $net_name $x $y $taken]
   if {$leaf eq "NULL"} {
-    error "post_cts: no register tree leaf of $net_name for [[$iterm getInst] getName]"
+    error "post_cts: no register tree leaf of $net_name for $memory"
   }
-  $iterm connect $leaf
-  dict set leaf_of $memory $leaf
   lappend taken [$leaf getName]
-  puts "post_cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+  set leaf_driver ""
+  foreach pin [$leaf getITerms] {
+    if {[$pin isOutputSignal]} {
+      set leaf_driver [$pin getInst]
+    }
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set pin_names {}
+  foreach entry $entries {
+    set pin [lindex $entry 0]
+    $pin connect $parent
+    lappend pin_names "$memory/[[$pin getMTerm] getName]"
+  }
+  lappend buffered [list $memory $pin_names [expr {$x / 1000.0 - 2.0}] [expr {$y / 1000.0}] [$parent getName]]
+}
+
+estimate_parasitics -placement
+set memory_index 0
+foreach entry $buffered {
+  lassign $entry memory pin_names x y parent
+  insert_buffer -load_pins [get_pins $pin_names] -buffer_cell $::env(MEMORY_CLOCK_BUFFER) -location [list $x $y] \
+    -buffer_name memory_clock_buffer_$memory_index -net_name memory_clock_$memory_index
+  puts "post_cts: $memory on memory_clock_buffer_$memory_index from $parent"
+  incr memory_index
 }
 
 # cfg_clk inside the clk range
@@ -94,6 +118,11 @@ clock_balance::run $::env(CLOCK_BALANCE_WINDOW)
 # port budgets follow the tree, so the constraints are read again once it is built
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# scan chains by clock arrival
+source $::env(SCAN_ORDER_TCL)
+scan_order::run $::env(SCAN_CHAINS)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -10,6 +10,8 @@ CHECKS_SPEF ?= $(patsubst %.odb,%.spef,$(filter %6_final.odb,$(CHECKS_ODB)))
 UTILIZATION_BAND ?= 50 54
 CLOCK_INSERTION_LIMIT ?= 350
 CLOCK_SKEW_LIMIT ?= 80
+# clock-pin slew at the typical corner, with room for the late kit update's wire capacitance
+CLOCK_SLEW_LIMIT ?= 54
 
 checks_openroad = openroad -no_init -exit -threads $(CHECKS_JOBS)
 # The shift takes under two thousand cycles, so the model is compiled without optimization, which cuts
@@ -79,21 +81,24 @@ reset-xcheck: $(CHECKS_DIR)/cells.v $(RESET_XCHECK_NETLIST)
 # insertion delay and skew over the sinks of both clocks, one session for each mode and corner
 clock_tree_run = FLOW_HOME=$(FLOW_HOME) CLOCK_TREE_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
   CLOCK_TREE_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(checks_openroad) scripts/clock_tree.tcl
-clock_tree_libraries = $(flow_orfs) print-SLOW_LIB_FILES print-FAST_LIB_FILES
+# the typical corner reads the slow corner's list with the TT views
+clock_tree_libraries = $(flow_orfs) print-SLOW_LIB_FILES print-FAST_LIB_FILES | \
+  sed -e 'p' -e '/^SLOW_LIB_FILES:/!d' -e 's/^SLOW_/TYPICAL_/' -e 's/_SS_/_TT_/g'
 
 clock-tree:
 	rm -rf $(CHECKS_DIR)/clock_tree
 	mkdir -p $(CHECKS_DIR)/clock_tree
 	$(clock_tree_libraries) > $(CHECKS_DIR)/clock_tree/libraries.txt
-	@status=0; for mode in func shift; do for corner in slow fast; do \
+	@status=0; for mode in func shift; do for corner in slow typical fast; do \
 	  log=$(CHECKS_DIR)/clock_tree/$$mode.$$corner.log; \
-	  CLOCK_TREE_ODB=$(CHECKS_ODB) CLOCK_TREE_SPEF=$(CHECKS_SPEF) CLOCK_TREE_SDC=constraints/$$mode.sdc \
+	  slew=$$([ $$corner = typical ] && echo $(CLOCK_SLEW_LIMIT) || echo 1e9); \
+	  CLOCK_TREE_ODB=$(CHECKS_ODB) CLOCK_TREE_SPEF=$(CHECKS_SPEF) CLOCK_TREE_SDC=constraints/$$mode.sdc CLOCK_TREE_SLEW_LIMIT=$$slew \
 	    CLOCK_TREE_CORNER=$$corner CLOCK_TREE_LIBRARIES=$(CHECKS_DIR)/clock_tree/libraries.txt \
 	    CLOCK_TREE_TABLE=$(CHECKS_DIR)/clock_tree/table.txt CLOCK_TREE_ARRIVALS=$(CHECKS_DIR)/clock_tree/$$mode.$$corner.arrivals \
 	    $(clock_tree_run) > $$log 2>&1 || status=1; \
 	  grep "^clock tree" $$log | grep -v "^clock tree row" || echo "clock tree $$mode $$corner: FAIL, no result in $$log"; \
 	done; done; \
-	echo "clock tree table, arrivals in ps (slew for information):"; \
+	echo "clock tree table, arrivals and worst clock-pin slew in ps (slew limit $(CLOCK_SLEW_LIMIT) ps at the typical corner):"; \
 	printf "%-6s %-6s %6s %9s %9s %9s %9s\n" mode corner sinks earliest latest skew slew; \
 	cat $(CHECKS_DIR)/clock_tree/table.txt 2>/dev/null; \
 	if [ $$status = 0 ]; then echo "clock tree: PASS"; else echo "clock tree: FAIL"; fi; \
@@ -145,4 +150,9 @@ own-checks-selftest: $(CHECKS_DIR)/cells.v $(CHECKS_TREE_ODB)
 	grep "skew .* is over $(CLOCK_SKEW_LIMIT) ps" $(checks_selftest)/clock_tree.log
 	grep "register or memory clock pins on no clock tree (1)" $(checks_selftest)/clock_tree.log
 	grep "clock tree func slow: FAIL" $(checks_selftest)/clock_tree.log
+	@echo "self-test: clock tree at the typical corner against a 10 ps slew limit"
+	! CLOCK_TREE_ODB=$(CHECKS_TREE_ODB) CLOCK_TREE_SDC=constraints/func.sdc CLOCK_TREE_CORNER=typical CLOCK_TREE_SLEW_LIMIT=10 \
+	  CLOCK_TREE_LIBRARIES=$(checks_selftest)/libraries.txt $(clock_tree_run) > $(checks_selftest)/clock_slew.log 2>&1
+	grep "clock-pin slew .* is over 10 ps" $(checks_selftest)/clock_slew.log
+	grep "clock tree func typical: FAIL" $(checks_selftest)/clock_slew.log
 	@echo "self-test: every check fails on its bad input"

@@ -30,7 +30,8 @@ set mode [file rootname [file tail $sdc_file]]
 set label "clock tree $mode $corner"
 set insertion_limit [setting CLOCK_TREE_INSERTION_LIMIT 350]
 set skew_limit [setting CLOCK_TREE_SKEW_LIMIT 80]
-foreach limit [list $insertion_limit $skew_limit] {
+set slew_limit [setting CLOCK_TREE_SLEW_LIMIT 1e9]
+foreach limit [list $insertion_limit $skew_limit $slew_limit] {
   if {![string is double -strict $limit]} {
     fail "limit '$limit' is not a number of ps"
   }
@@ -392,7 +393,7 @@ puts [format "%s: latest %.1f ps at %s" $label $latest $latest_pin]
 if {$lowest_early ne ""} {
   puts [format "%s: earliest early arrival %.1f ps, for information" $label $lowest_early]
 }
-puts [format "%s: worst clock-pin slew %.1f ps at %s, for information" $label $worst_slew $worst_slew_pin]
+puts [format "%s: worst clock-pin slew %.1f ps at %s" $label $worst_slew $worst_slew_pin]
 if {[info exists range(clk)] && [info exists range(cfg_clk)]} {
   set inside [expr {[lindex $range(cfg_clk) 0] >= [lindex $range(clk) 0] && [lindex $range(cfg_clk) 1] <= [lindex $range(clk) 1]}]
   puts "$label: cfg_clk sinks [expr {$inside ? "inside" : "outside"}] the range of the clk sinks, for information"
@@ -423,10 +424,17 @@ if {$latest > $insertion_limit} {
 if {$skew > $skew_limit} {
   lappend failures [format "skew %.1f ps is over %s ps" $skew $skew_limit]
 }
+if {$worst_slew > $slew_limit} {
+  lappend failures [format "clock-pin slew %.1f ps is over %s ps" $worst_slew $slew_limit]
+}
 foreach failure $failures {
   puts "$label: $failure"
 }
 if {[llength $failures]} {
   fail "[llength $failures] failures"
 }
-puts "$label: PASS (insertion $insertion_limit ps, skew $skew_limit ps)"
+if {$slew_limit < 1e9} {
+  puts "$label: PASS (insertion $insertion_limit ps, skew $skew_limit ps, clock-pin slew $slew_limit ps)"
+} else {
+  puts "$label: PASS (insertion $insertion_limit ps, skew $skew_limit ps)"
+}
