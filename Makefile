@@ -13,7 +13,13 @@ include scripts/checks.mk
 all: final
 
 # what CI runs on every landing
+# Under make -j the function groups run beside the flow. The self-test's tree database is then built
+# by this make after placement, so that no second make runs the flow at the same time.
 test: model-test generated-check function flow-check early own-checks-selftest
+
+ifneq ($(filter test,$(MAKECMDGOALS)),)
+$(CHECKS_TREE_ODB): | cts
+endif
 
 # generated sources, committed with their generators
 tables:

@@ -134,6 +134,7 @@ class Flow:
             self.variables[first, name] = value
         self.overrides = dict(item.split("=", 1) for item in args.override)
         self.dry_run = args.dry_run
+        self.lenient = args.dry_run or args.action == "status"
         self.manifests = {}
         self.statements = config_lines(PROJECT / "flow/config.mk")
         self.stage_of = stage_of_settings(self.statements, args.flow_home)
@@ -144,6 +145,8 @@ class Flow:
 
     def file_line(self, name, path=None):
         path = path or PROJECT / name
+        if not path.is_file() and self.lenient:
+            return f"file missing {name}"
         if not path.is_file():
             sys.exit(f"stamps: {name} does not exist")
         return f"file {digest(path)} {name}"

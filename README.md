@@ -81,13 +81,16 @@ KLayout, Python 3 with NumPy, and GNU make.
 The test command, which CI runs on a clean checkout:
 
 ```
-make test
+make -j 6 --output-sync=target test NUM_CORES=8 SIGNOFF_JOBS=6
 ```
 
-It runs the model's own tests, holds the generated tables and cases to their generators, runs
-`signoff run signoff/hdr_to_sdr.toml --only lock,design,bench,coverage,mutants`, takes the flow through
-placement with its constraint, macro and supply checks, holds the placed database to the floorplan and scan
-targets, runs `signoff run --early` on it, and shows each of the project's own checks failing on a bad input.
+It runs the model's own tests, holds the generated tables and cases to their generators, and runs
+`signoff run signoff/hdr_to_sdr.toml --only lock,design,bench,coverage,mutants` beside the flow. The flow is
+taken through placement with its constraint, macro and supply checks, the placed database is held to the
+floorplan and scan targets, and `signoff run --early` is run on it. The clock tree step follows, because the
+self-test, which shows each of the project's own checks failing on a bad input, needs a database with a tree.
+The flow takes 8 threads and each sign-off run 6. `make test` without `-j` runs the same steps one after
+another.
 
 ## Build
 
