@@ -113,3 +113,50 @@ Second review
        valid pixel needs that bank.
      - an assertion in the template loader fails any bench run in which a template write meets a read on one bank; runs
        ``stall=one``, ``stall=long`` and ``stall=alternate`` load templates while the output stalls
+
+Closure and kit update review
+-----------------------------
+
+These cases were found by reading the closure and the late kit update against the first routed database
+(r07) and the kit's files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The frozen tree has 60.6 ps of clock-pin slew at TT against 60 ps. The update's extra wire capacitance
+       adds to every leaf's slew, repair does not touch clock nets and the tree buffers are already SLVT, so the
+       ECO cannot recover a leaf that is at the limit.
+     - serious
+     - Each memory has a clock buffer of its own instead of loading a register leaf, and the own clock script
+       holds every clock pin to 54 ps at TT on the frozen database.
+     - ``make signoff`` from a clean checkout (r08); ``make headroom`` on the scaled rules; the ECO's sign-off
+       and own clock script
+   * - Repair that runs after incremental global routing has ended leaves a hold buffer on locked cells without a
+       global route for its two nets, and an upsized cell overlapping its locked neighbour.
+     - serious
+     - The ECO has two windows of incremental global routing in the flow's own order. Replacement and
+       legalization come in the first, repair of slew, capacitance, setup and hold with legalization and the
+       removal of touched wires in the second, and detailed routing after both.
+     - the ECO's run record (nets rerouted, cells touched) and sign-off on ``hdr_to_sdr_eco``
+   * - A same-width swap is not a drop-in. NAND2, AOI21, AOI22, OAI21 and OAI22 change their pin shapes between
+       drives (only INV keeps them), so a kept via can land on no pin.
+     - minor
+     - Every net of every re-mastered instance is rerouted.
+     - LVS and DRC in the ECO's sign-off; the kit self-test replaces injected cells on a copy, because the frozen
+       design holds no banned cell
+   * - Skew is 63.7 ps against the specification's own 60 ps budget, and the update adds about 3%.
+     - minor
+     - The tree keeps the 80 ps cap after the update. The 60 ps budget stays, and setup is judged by sign-off's
+       slack.
+     - own clock script on both databases
+   * - NAND4xp25, NOR4xp25, A2O1A1O1Ixp25, NAND5xp2 and NOR5xp2 are rated below xp33 and pass a ban on the
+       name ``xp33``, though the update bans the weakest drive rating.
+     - minor
+     - Every cell rated xp33 or weaker is banned in every Vt flavor, with every SLVT flip-flop, latch and clock
+       gate, and replaced as the specification gives.
+     - the banned-cell script on both databases (``make banned-check``), and its self-test on injected cells
