@@ -1,0 +1,556 @@
+Integration manual
+==================
+
+``hdr_to_sdr`` is a hard macro on ASAP7 that the decoder SoC places twice. Each copy is a flat block of
+243.54 x 121.77 um with eight SRAM macros, two clocks (``clk`` at 1.0 GHz and ``cfg_clk`` at 500 MHz, made from
+``clk`` by the SoC), two synchronous resets and one supply pair. Its ports and registers are specified in the
+interface manual, and its floorplan and clocking in the specification.
+
+The figures below are of run r07, the current database (see `Current database`_), and each table names its run.
+``make handoff`` writes the figures of the views and of their timing into ``build/handoff/LEVEL/reports/``, one
+report per topic. The tables are copied from those reports, and power and the mean clock arrival from sign-off's
+report of the same database.
+
+Outline and placement
+---------------------
+
+.. list-table:: Outline (r07)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die (the block's boundary)
+     - 243.54 x 121.77 um, 29,655.9 um2, origin at its lower left corner
+   * - core
+     - 1.08 um inside the die on every side, 241.38 x 119.61 um
+   * - signal routing
+     - M1 to M7
+   * - supply pins
+     - M9 straps, fed from above or at their ends (the grid inside uses M1, M2 and M5 to M9)
+   * - obstructions in the abstract
+     - M1 to M9, each over the whole outline
+   * - signal pins
+     - at the die edge, 0.024 um wide and 0.192 um deep, M4 on the west and east edges, M5 on the north and south
+       edges, on 48 nm tracks that start 0.012 um from the block's origin
+
+The abstract blocks every layer from M1 to M9 over the whole outline, so the SoC routes nothing across a copy
+and reaches each pin from outside the outline. Nothing of the block lies outside its outline.
+
+A copy may be placed in R0, MX, MY or R180. These keep the M4 pins horizontal and the M5 pins and M9 straps
+vertical, the preferred directions of those layers in the kit. R90 and R270 are not supported. Each copy should
+be placed with ``place_macro``, which moves it so that its pins lie on the SoC's M4 and M5 tracks, as the block
+does for its own memories. In R0 that puts the origin on a multiple of 0.048 um in both axes.
+
+The data flows from west to east. Pixels enter on the west edge and leave on the east edge, the template stream
+and the AXI4-Lite port are on the north edge, and both clocks, the core reset and scan are on the south edge.
+
+The memories are placed as below, in the block's coordinates, each with its pin edge facing its logic. They
+are given for the SoC's power and thermal planning only, since the abstract already blocks the whole outline.
+
+.. list-table:: Memory placement (r07, um)
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Lower left
+     - Upper right
+   * - ``u_hist_bank[0].u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - MY
+     - 101.466, 1.104
+     - 109.826, 34.704
+   * - ``u_hist_bank[1].u_sram.u_macro``
+     - ``fakeregfile_128x64``
+     - R0
+     - 121.826, 1.104
+     - 130.186, 34.704
+   * - ``u_gain_bank[0].u_sram.u_macro``
+     - ``fakeram7_256x32``
+     - MY
+     - 130.194, 1.104
+     - 138.554, 43.104
+   * - ``u_gain_bank[1].u_sram.u_macro``
+     - ``fakeram7_256x32``
+     - R0
+     - 148.554, 1.104
+     - 156.914, 43.104
+   * - ``u_scale_bank[0].u_sram.u_macro``
+     - ``fakeram7_256x32``
+     - MY
+     - 156.924, 1.104
+     - 165.284, 43.104
+   * - ``u_scale_bank[1].u_sram.u_macro``
+     - ``fakeram7_256x32``
+     - R0
+     - 175.284, 1.104
+     - 183.644, 43.104
+   * - ``u_template_bank[0].u_sram.u_macro``
+     - ``fakeram_256x128``
+     - MY
+     - 183.654, 36.672
+     - 200.374, 120.672
+   * - ``u_template_bank[1].u_sram.u_macro``
+     - ``fakeram_256x128``
+     - R0
+     - 210.374, 36.672
+     - 227.094, 120.672
+
+Pins
+----
+
+The pin order is fixed by ``flow/pin_order.cfg`` and frozen with the RTL. Along the north and south edges a
+position is the pin's x, along the west and east edges its y, both at the pin's centre in the block's
+coordinates. A bus runs from bit 0 at the first position to its highest bit at the last.
+
+.. list-table:: Pins by edge (r07)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order
+     - Pins
+     - From (um)
+     - To (um)
+   * - west
+     - M4
+     - ``s_pix_tready``, ``s_pix_tvalid``, ``s_pix_tuser``, ``s_pix_tlast``, ``s_pix_tdata[47:0]``
+     - 52
+     - 11.052
+     - 110.700
+   * - east
+     - M4
+     - ``m_pix_tready``, ``m_pix_tvalid``, ``m_pix_tuser``, ``m_pix_tlast``, ``m_pix_tdata[31:0]``
+     - 36
+     - 11.052
+     - 110.700
+   * - north
+     - M5
+     - ``cfg_rst_n`` and the AXI4-Lite port, write address, write data, write response, read address, read
+       data, then ``cfg_irq``
+     - 108
+     - 84.156
+     - 145.020
+   * - north
+     - M5
+     - ``s_grain_tready``, ``s_grain_tvalid``, ``s_grain_tlast``, ``s_grain_tdata[127:0]``
+     - 131
+     - 145.068
+     - 228.060
+   * - south
+     - M5
+     - ``rst_n``, ``scan_en``, ``scan_in[15:0]``
+     - 18
+     - 5.532
+     - 77.484
+   * - south
+     - M5
+     - ``cfg_clk``, ``clk``
+     - 2
+     - 141.852
+     - 143.052
+   * - south
+     - M5
+     - ``scan_out[15:0]``
+     - 16
+     - 182.652
+     - 226.908
+
+The two clocks enter 1.2 um apart at the middle of the south edge, in the channel between the histogram and
+gain memories. ``cfg_irq`` and ``s_grain_tready`` stand on neighbouring tracks, 0.048 um apart, where the two
+north sections meet.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on M9 straps that run the whole height of the block, 1.92 um wide, at a pitch of
+8 um for each net. Each strap ends flush with the north and south edges, so the SoC connects to it from the
+Pad layer through V9, or by an M9 strap of the same net that continues it across the edge.
+
+.. list-table:: Supply straps on M9, in the block's coordinates (r07)
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Left edge of the first (um)
+     - Left edge of the last (um)
+   * - ``VSS``
+     - 31
+     - 1.12
+     - 241.12
+   * - ``VDD``
+     - 30
+     - 5.12
+     - 237.12
+
+In a copy mirrored about the y axis (MY or R180) a strap's left edge lies at ``243.54 - x - 1.92`` um from the copy's
+origin, so ``VSS`` starts at 0.50 um and ``VDD`` at 4.50 um, and the SoC's grid must meet both placements if it
+abuts the straps.
+
+Power
+~~~~~
+
+Power is sign-off's figure at the typical corner (TT, 0.70 V, 25 C) with the activity of the testbench's
+sustained workload, which runs ``clk`` at 1.0 ns and ``cfg_clk`` at 2.0 ns. Glitch power is left out. The
+memories have only a typical view, and their power is what that view and the specification's assumed macro power
+give, so their share, the total and the IR drop below are estimates.
+
+.. list-table:: Power of one copy (r07, estimate)
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - total
+     - 76.2
+   * - clock tree
+     - 14.6
+   * - registers
+     - 9.1
+   * - logic
+     - 6.5
+   * - memories (estimate)
+     - 45.9
+   * - of the total, leakage
+     - 1.2
+
+Two copies draw 152.4 mW, about 218 mA at 0.70 V.
+
+IR drop
+~~~~~~~
+
+The block's own static drop is measured from its M9 pins inwards, with ideal supplies at every pin shape, at
+the typical corner and with the power above. The specification's limit is 2% on each rail. The SoC grid's own
+drop up to the pins of each copy adds to these figures, so the SoC must hold that drop within its total
+allowance less the block's share.
+
+.. list-table:: Static IR drop of one copy (r07, estimate)
+   :header-rows: 1
+
+   * - Net
+     - Drop
+     - Worst at
+   * - ``VDD``
+     - 1.87%, 13.1 mV
+     - 207.3, 83.4 um, a clock buffer of the grain unit
+   * - ``VSS``
+     - 1.20%, 8.4 mV
+     - 202.3, 40.5 um, a clock buffer of the BT.709 encoder
+
+Clocks
+------
+
+``cfg_clk`` is ``clk`` divided by two in the SoC, and rises with every second rising edge of ``clk``. The block
+times the paths between the two clocks one ``clk`` period apart, with no synchronizer and no exception, so the
+SoC must deliver both clocks to the pins of each copy in phase. The SoC's SDC declares ``cfg_clk`` as a clock
+generated from ``clk`` by a division by two at the divider's output, and its clock tree balances the two pins of
+each copy.
+
+The paths between the clocks lie inside the block and appear in no view, so the SoC's timer cannot see them.
+Their slack is the room for a difference between the arrival at the ``cfg_clk`` pin and that at the ``clk`` pin.
+A late ``cfg_clk`` uses up the hold slack from ``clk`` to ``cfg_clk`` and the setup slack from ``cfg_clk`` to
+``clk``. An early one uses up the other two.
+
+.. list-table:: Paths between the clocks, functional mode, both pins in phase (r07, ps)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to ``cfg_clk``, setup
+     - ``clk`` to ``cfg_clk``, hold
+     - ``cfg_clk`` to ``clk``, setup
+     - ``cfg_clk`` to ``clk``, hold
+   * - slow
+     - 444.4
+     - 67.9
+     - 541.6
+     - 59.7
+   * - typical
+     - 584.7
+     - 46.5
+     - 666.3
+     - 34.5
+   * - fast
+     - 661.2
+     - 35.5
+     - 734.2
+     - 17.1
+
+So ``cfg_clk`` may arrive at most 35 ps after ``clk`` and at most 17 ps before it at every corner (r07), both
+bounds set at the fast corner. The shift mode leaves more room. The SoC should aim for zero.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The port budgets below count from the mean arrival of the clock at the block's registers. The SoC's registers
+at the other end of a port path are therefore clocked best at that same time, which means that the SoC's tree
+reaches the clock pin of each copy earlier than those registers by the block's insertion delay, the mean in the
+table below. The Liberty views carry the insertion delay from the pin as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, whose figures ``write_timing_model`` takes over all the clock's sinks.
+
+.. list-table:: Insertion delay from the clock pins (r07, ps)
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - View's arcs, min and max
+     - Port registers, earliest
+     - Port registers, mean
+     - Port registers, latest
+   * - slow
+     - ``clk``
+     - 198.7 to 266.0
+     - 198.8
+     - 232.1
+     - 267.7
+   * - slow
+     - ``cfg_clk``
+     - 208.4 to 246.9
+     - 198.0
+     - 234.2
+     - 259.3
+   * - typical
+     - ``clk``
+     - 159.5 to 219.6
+     - 160.4
+     - 186.8
+     - 216.5
+   * - typical
+     - ``cfg_clk``
+     - 162.9 to 192.8
+     - 154.8
+     - 182.9
+     - 202.5
+   * - fast
+     - ``clk``
+     - 139.1 to 197.3
+     - 139.9
+     - 163.9
+     - 192.8
+   * - fast
+     - ``cfg_clk``
+     - 140.2 to 165.1
+     - 133.2
+     - 156.5
+     - 173.4
+
+The port registers are the 356 ``clk`` registers and 1,284 ``cfg_clk`` registers on a path from an input or to an
+output. Their arrivals above are measured from an ideal edge at the pin, as in the views. Sign-off drives the
+clock pins with a ``BUFx8_ASAP7_75t_L``, and with that driver the mean arrival over all registers of each clock
+is as below. The SoC's own driver takes the place of that buffer.
+
+.. list-table:: Mean clock arrival over all registers, with sign-off's driver (r07, ps)
+   :header-rows: 1
+
+   * - Clock
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - 241.3
+     - 191.6
+     - 166.7
+   * - ``cfg_clk``
+     - 237.5
+     - 185.2
+     - 158.2
+
+Resets
+------
+
+``rst_n`` (on ``clk``) and ``cfg_rst_n`` (on ``cfg_clk``) are synchronous and active low. Each is registered at
+its port, so its clock must run while it is asserted, and each is an ordinary timed input with the budget of its
+group below. The SoC drives each from a register on the same clock.
+
+.. list-table:: Reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - After the reset ends
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - initialization of about 2,400 ``clk`` cycles, with ``STATUS.INIT_BUSY`` high and every ready and valid
+       output of the core low
+   * - ``cfg_rst_n``
+     - 16 ``cfg_clk`` cycles
+     - the first AXI4-Lite transfer is taken three ``cfg_clk`` cycles later
+
+Either reset may be asserted alone at any time, and the other domain keeps working. Neither depends on the
+other, so they may be released in either order. Initialization takes its parameters from the committed set when
+``rst_n`` ends. So for the first frame to use the SoC's own parameters, ``cfg_rst_n`` is released first, the
+parameters are written and committed, and ``rst_n`` is released after that. Otherwise the first frames use the
+reset values until a commit is taken in a frame gap.
+
+Port budgets
+------------
+
+The budgets are the external delays of the functional SDC, counted from the clock edge at the mean arrival of the
+block's registers. An input's budget is the time after that edge by which the SoC's signal has settled at the
+pin, and an output's budget is the part of the period that the SoC keeps for its path from the pin. Every
+minimum delay is 0, so the SoC holds each input until that edge and needs nothing of an output before it.
+Sign-off drives every input with a ``BUFx4_ASAP7_75t_L`` and loads every output with 5 fF. In the shift mode
+every port has 30% of the 10 ns shift period.
+
+.. list-table:: Port budgets, functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - pixel inputs (``s_pix_tdata``, ``s_pix_tvalid``, ``s_pix_tuser``, ``s_pix_tlast``, ``m_pix_tready``)
+     - west, east
+     - ``clk``
+     - 400
+     -
+   * - pixel outputs (``m_pix_tdata``, ``m_pix_tvalid``, ``m_pix_tuser``, ``m_pix_tlast``, ``s_pix_tready``)
+     - east, west
+     - ``clk``
+     -
+     - 450
+   * - grain template stream (``s_grain_*``)
+     - north
+     - ``clk``
+     - 550
+     - 550
+   * - ``rst_n``, ``scan_en``, ``scan_in[13:0]``, ``scan_out[13:0]``
+     - south
+     - ``clk``
+     - 400
+     - 450
+   * - AXI4-Lite, ``cfg_rst_n``, ``cfg_irq``
+     - north
+     - ``cfg_clk``
+     - 1,000
+     - 1,000
+   * - ``scan_in[15:14]``, ``scan_out[15:14]``
+     - south
+     - ``cfg_clk``
+     - 400
+     - 450
+
+Views and corners
+-----------------
+
+``make handoff`` writes the views of the frozen database into ``build/handoff/hdr_to_sdr/`` and, once the ECO
+level is built, those of its database into ``build/handoff/hdr_to_sdr_eco/``. ``HANDOFF_SIGNOFF`` (and
+``ECO_SIGNOFF``) name the folder of a sign-off run of that database, whose IR drop report is copied. Without one
+the drop is analyzed in the hand-off's typical session with the timer's default activity, which overstates the
+power several times over (338 mW against sign-off's 76.2 mW for r07). ``ECO_ODB`` names another ECO database.
+
+.. list-table:: Views of one level
+   :header-rows: 1
+
+   * - View
+     - File
+     - Written by
+   * - layout
+     - ``gds/hdr_to_sdr.gds``
+     - a copy of the flow's final GDS
+   * - abstract
+     - ``lef/hdr_to_sdr.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, as ORFS's abstract
+   * - timing
+     - ``lib/hdr_to_sdr_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``write_timing_model`` in a session of each corner with only that corner's Liberty, from the functional
+       SDC without ``set_driving_cell``
+   * - netlist
+     - ``verilog/hdr_to_sdr.v``
+     - ``write_verilog``, without fill, decap and tap cells
+   * - parasitics
+     - ``spef/hdr_to_sdr_CORNER.spef``
+     - ``extract_parasitics`` with the level's extraction rules
+   * - constraints
+     - ``sdc/func.sdc``, ``sdc/shift.sdc``
+     - the committed SDC of each mode, as sign-off reads it, which takes its reference pins from the sign-off
+       command's clock-arrival procedures
+   * - constraints, resolved
+     - ``sdc/hdr_to_sdr_MODE_CORNER.resolved.sdc``
+     - ``write_sdc`` after reading the SDC at that corner
+   * - reports
+     - ``reports/``
+     - timing per mode and corner, clock arrival, paths between the clocks, IR drop, Vt mix, the checks of the
+       views and a manifest with the source database's checksum
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Liberty of the kit
+     - Supply, temperature
+     - Extraction rules
+   * - slow
+     - SS
+     - 0.63 V, 100 C
+     - the kit's rules, or the kit update's scaled rules for the ECO level
+   * - typical
+     - TT
+     - 0.70 V, 25 C
+     - as above
+   * - fast
+     - FF
+     - 0.77 V, 0 C
+     - as above
+
+The kit has one set of extraction rules, which sign-off also applies at every corner, so the three SPEF files of
+the frozen level are equal. The memories have one view, which is read at every corner with a 10% derate. Each
+timing view includes the block's own derates of 5% on cells and wires and 10% on the memories, so the SoC should
+not derate the copies' arcs again.
+
+The timing views are of the functional mode. ``scan_en`` is held at 0 there and has no arc, and four outputs are
+tied low (``m_pix_tdata[31:30]``, ``cfg_bresp[0]`` and ``cfg_rresp[0]``) and have none either. The shift mode
+is covered by its SDC and timing reports only. The supply pins are ``pg_pin`` groups, and the cell's area is the
+outline's. ``write_timing_model`` writes both differently, and the views are mended after it.
+
+The views are checked when they are written, and any failure stops ``make handoff``. The abstract is read back
+against the database (outline, class, every pin with its direction and shapes, the obstructions) and against the
+netlist's ports. Each Liberty view is read back by OpenSTA and held to the abstract's pins, to an arc at every
+timed pin, to its corner's supply, and to arcs that are faster at each faster corner. The layout must have
+one top cell that fills the abstract's outline.
+
+Current database
+----------------
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Database
+     - Status
+   * - ``hdr_to_sdr`` (frozen)
+     - ``6_final.odb`` of run r07, SHA-256 beginning ``504d0e7d``
+     - not signed off. One clock pin has 60.6 ps of slew at the typical corner against 60 ps, and every other
+       sign-off group passes.
+   * - ``hdr_to_sdr_eco``
+     - not built at r07
+     -
+
+The hand-off's own timing sessions read the SPEF that they extract and the committed SDC of each mode, one
+corner at a time. Their functional slacks equal sign-off's at every corner. Their shift slacks differ from
+sign-off's (6,021 ps of setup and 38.6 ps of hold at the slow corner), and sign-off's figures stand.
+
+.. list-table:: Worst slack in the hand-off's timing sessions (r07, ps)
+   :header-rows: 1
+
+   * - Corner
+     - Functional setup
+     - Functional hold
+     - Shift setup
+     - Shift hold
+   * - slow
+     - 19.1
+     - 38.6
+     - 6,099.1
+     - 46.0
+   * - typical
+     - 141.1
+     - 25.7
+     - 6,344.1
+     - 32.3
+   * - fast
+     - 198.9
+     - 12.0
+     - 6,480.2
+     - 16.4
+
+The Vt mix of r07 is 1.18% (1,026 of 86,766) of the standard cells in SLVT, against the specification's limit of 35%.
