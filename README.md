@@ -68,8 +68,9 @@ on a bad input.
 - The peak code of a linear 0 is 19, so black pixels count in histogram bin 1.
 - Icarus cannot read the packed-array packages, so the four-state reset simulation runs on the RTL as Yosys
   elaborates it.
-- ORFS rebuilds from synthesis when an input's date changes, not only its content, and it does not follow the
-  hook scripts: after a change to one, the results from its stage on must be removed by hand.
+- The flow's stage stamps follow the files and settings that each stage reads, but not the tool versions
+  (only the `$FLOW_HOME` path) nor variables given on make's command line other than the settings of
+  `flow/config.mk`.
 
 ## Tools
 
@@ -104,5 +105,10 @@ another.
 | `make layout-image` | the routed picture, `doc/layout.png`, from the final DEF |
 | `make own-checks` | SLVT share, utilization, scan shift, four-state reset simulation |
 | `make signoff` | everything to GDS, then the full sign-off and the own checks |
+| `make flow-status` | which flow stages would run, and which of their inputs changed |
 
-Results go to `build/`, which is not part of the repository.
+Results go to `build/`, which is not part of the repository. Each flow stage keeps a stamp under
+`build/hdr_to_sdr/stamps` with the content of every file and setting that it reads (RTL, constraints, the
+settings of `flow/config.mk` and the hook scripts that they name, the floorplan and the cell lists). A stage
+runs again when that content changes and then removes the results of the stages after it. A new date alone
+reruns nothing.
