@@ -1,0 +1,74 @@
+include = "signoff/hdr_to_sdr_eco.limits.toml"
+design = "design.json"
+patience = 4
+
+# cfg_clk is clk divided by two outside the block, with edges at fixed places
+related_clocks = [["clk", "cfg_clk"]]
+
+# the ECO's folder; the frozen run is the copy that the ECO started from
+[vars]
+eco = "build/hdr_to_sdr_eco"
+
+[files]
+synth = "$eco/frozen/1_2_yosys.v"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
+
+# every corner extracted with the updated kit's wire capacitance
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/kit_update/rcx_patterns_scaled.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/kit_update/rcx_patterns_scaled.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/kit_update/rcx_patterns_scaled.rules"
+
+# The banned cells that have no other drive are replaced by a pair of cells, so the netlist changes beyond
+# sizing and logic is not kept. Equivalence with the frozen synthesized netlist proves the function instead.
+[frozen]
+start = "$eco/frozen/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# own models with plain overwrite; the kit's OR a write into the old word
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched on the database after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["m_pix_tdata[31]", "m_pix_tdata[30]"]
+reason = "the two top bits of the output word pad three 10-bit components and are zero by the interface"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so the low bit of each response is zero by the interface"
