@@ -19,6 +19,7 @@ test: model-test generated-check function flow-check early own-checks-selftest
 
 ifneq ($(filter test,$(MAKECMDGOALS)),)
 $(CHECKS_TREE_ODB): | cts
+$(CHECKS_SELFTEST_ODB): | place
 endif
 
 # generated sources, committed with their generators

@@ -37,7 +37,7 @@ checks_elaborate = yosys -q -p "read_liberty -lib $(checks_liberty_dir)/asap7sc7
 # where the silicon is reset. Set RESET_XCHECK_NETLIST to simulate another netlist.
 RESET_XCHECK_NETLIST ?= $(CHECKS_DIR)/reset_xcheck/rtl.v
 
-.PHONY: own-checks own-checks-selftest vt-mix utilization scan-shift reset-xcheck clock-tree
+.PHONY: own-checks own-checks-selftest own-checks-selftest-placed own-checks-selftest-tree vt-mix utilization scan-shift reset-xcheck clock-tree
 
 # every check runs, and the target fails if any of them fails
 own-checks:
@@ -108,51 +108,60 @@ clock-tree:
 $(CHECKS_TREE_ODB):
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cts
 
+$(CHECKS_SELFTEST_ODB):
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place
+
 # Each check must fail on its bad input, with its own message, so that a crash does not count.
-own-checks-selftest: $(CHECKS_DIR)/cells.v $(CHECKS_TREE_ODB)
-	rm -rf $(checks_selftest)
-	mkdir -p $(checks_selftest)/rtl
+# The parts on the placed database run while the tree is built.
+own-checks-selftest: own-checks-selftest-placed own-checks-selftest-tree
+	@echo "self-test: every check fails on its bad input"
+
+own-checks-selftest-placed: $(CHECKS_DIR)/cells.v $(CHECKS_SELFTEST_ODB)
+	rm -rf $(checks_selftest)/placed
+	mkdir -p $(checks_selftest)/placed/rtl
 
 	@echo "self-test: vt-mix and utilization on copies of the placed database"
-	BAD_ODB=$(CHECKS_SELFTEST_ODB) BAD_OUTPUT=$(checks_selftest) $(checks_openroad) scripts/checks_bad_inputs.tcl
-	! $(checks_openroad) -python scripts/vt_mix.py $(checks_selftest)/slvt.odb > $(checks_selftest)/vt_mix.log 2>&1
-	grep -x "vt_mix: FAIL" $(checks_selftest)/vt_mix.log
-	! UTILIZATION_ODB=$(checks_selftest)/no_macros.odb UTILIZATION_BAND="$(UTILIZATION_BAND)" $(checks_openroad) \
-	  scripts/utilization.tcl > $(checks_selftest)/utilization.log 2>&1
-	grep "utilization: FAIL, .* is outside" $(checks_selftest)/utilization.log
+	BAD_ODB=$(CHECKS_SELFTEST_ODB) BAD_OUTPUT=$(checks_selftest)/placed $(checks_openroad) scripts/checks_bad_inputs.tcl
+	! $(checks_openroad) -python scripts/vt_mix.py $(checks_selftest)/placed/slvt.odb > $(checks_selftest)/placed/vt_mix.log 2>&1
+	grep -x "vt_mix: FAIL" $(checks_selftest)/placed/vt_mix.log
+	! UTILIZATION_ODB=$(checks_selftest)/placed/no_macros.odb UTILIZATION_BAND="$(UTILIZATION_BAND)" $(checks_openroad) \
+	  scripts/utilization.tcl > $(checks_selftest)/placed/utilization.log 2>&1
+	grep "utilization: FAIL, .* is outside" $(checks_selftest)/placed/utilization.log
 
 	@echo "self-test: scan shift with a loop in chain 0, chains 2 and 3 crossed, and chain 4 on both clocks"
-	SCAN_ODB=$(CHECKS_SELFTEST_ODB) SCAN_OUTPUT=$(checks_selftest)/scan $(checks_openroad) scripts/scan_shift/scan_netlist.tcl
-	python3 scripts/scan_shift/break_chains.py $(checks_selftest)/scan/netlist.v $(checks_selftest)/scan/chain_order.txt \
-	  $(checks_selftest)/scan/broken.v
-	$(checks_verilator) -Mdir $(checks_selftest)/scan/obj $(CHECKS_DIR)/cells.v scripts/scan_shift/ICGx1_ASAP7_75t_L.v \
-	  $(checks_macro_models) $(checks_selftest)/scan/broken.v scripts/scan_shift/scan_shift_tb.sv \
-	  > $(checks_selftest)/scan/verilator.log 2>&1 || { tail -20 $(checks_selftest)/scan/verilator.log; exit 1; }
-	! $(checks_selftest)/scan/obj/scan_shift +lengths=$(checks_selftest)/scan/chain_lengths.txt > $(checks_selftest)/scan_shift.log 2>&1
-	grep "scan chain [0234], .* wrong bits" $(checks_selftest)/scan_shift.log
-	grep "scan shift: FAIL, 8 chain passes" $(checks_selftest)/scan_shift.log
+	SCAN_ODB=$(CHECKS_SELFTEST_ODB) SCAN_OUTPUT=$(checks_selftest)/placed/scan $(checks_openroad) scripts/scan_shift/scan_netlist.tcl
+	python3 scripts/scan_shift/break_chains.py $(checks_selftest)/placed/scan/netlist.v $(checks_selftest)/placed/scan/chain_order.txt \
+	  $(checks_selftest)/placed/scan/broken.v
+	$(checks_verilator) -Mdir $(checks_selftest)/placed/scan/obj $(CHECKS_DIR)/cells.v scripts/scan_shift/ICGx1_ASAP7_75t_L.v \
+	  $(checks_macro_models) $(checks_selftest)/placed/scan/broken.v scripts/scan_shift/scan_shift_tb.sv \
+	  > $(checks_selftest)/placed/scan/verilator.log 2>&1 || { tail -20 $(checks_selftest)/placed/scan/verilator.log; exit 1; }
+	! $(checks_selftest)/placed/scan/obj/scan_shift +lengths=$(checks_selftest)/placed/scan/chain_lengths.txt > $(checks_selftest)/placed/scan_shift.log 2>&1
+	grep "scan chain [0234], .* wrong bits" $(checks_selftest)/placed/scan_shift.log
+	grep "scan shift: FAIL, 8 chain passes" $(checks_selftest)/placed/scan_shift.log
 
 	@echo "self-test: reset xcheck with the reset of the read response register cut"
-	sed '0,/read_valid <= 1.b0;/{/read_valid <= 1.b0;/d}' rtl/axil_slave.sv > $(checks_selftest)/rtl/axil_slave.sv
-	! cmp -s rtl/axil_slave.sv $(checks_selftest)/rtl/axil_slave.sv
-	$(call checks_elaborate,$(patsubst rtl/axil_slave.sv,$(checks_selftest)/rtl/axil_slave.sv,$(checks_rtl)),$(checks_selftest)/rtl.v)
-	$(checks_iverilog) -o $(checks_selftest)/reset_xcheck.vvp $(CHECKS_DIR)/cells.v scripts/scan_shift/ICGx1_ASAP7_75t_L.v \
-	  $(checks_macro_models) $(checks_selftest)/rtl.v scripts/reset_xcheck/reset_xcheck_tb.sv
-	! vvp -n $(checks_selftest)/reset_xcheck.vvp > $(checks_selftest)/reset_xcheck.log 2>&1
-	grep "unknown:.* cfg_rvalid" $(checks_selftest)/reset_xcheck.log
+	sed '0,/read_valid <= 1.b0;/{/read_valid <= 1.b0;/d}' rtl/axil_slave.sv > $(checks_selftest)/placed/rtl/axil_slave.sv
+	! cmp -s rtl/axil_slave.sv $(checks_selftest)/placed/rtl/axil_slave.sv
+	$(call checks_elaborate,$(patsubst rtl/axil_slave.sv,$(checks_selftest)/placed/rtl/axil_slave.sv,$(checks_rtl)),$(checks_selftest)/placed/rtl.v)
+	$(checks_iverilog) -o $(checks_selftest)/placed/reset_xcheck.vvp $(CHECKS_DIR)/cells.v scripts/scan_shift/ICGx1_ASAP7_75t_L.v \
+	  $(checks_macro_models) $(checks_selftest)/placed/rtl.v scripts/reset_xcheck/reset_xcheck_tb.sv
+	! vvp -n $(checks_selftest)/placed/reset_xcheck.vvp > $(checks_selftest)/placed/reset_xcheck.log 2>&1
+	grep "unknown:.* cfg_rvalid" $(checks_selftest)/placed/reset_xcheck.log
 
+own-checks-selftest-tree: $(CHECKS_TREE_ODB)
+	rm -rf $(checks_selftest)/tree
+	mkdir -p $(checks_selftest)/tree
 	@echo "self-test: clock tree with a register on its clock port and a memory clock pin off the tree"
-	BAD_ODB=$(CHECKS_TREE_ODB) BAD_OUTPUT=$(checks_selftest) $(checks_openroad) scripts/clock_tree_bad_input.tcl
-	$(clock_tree_libraries) > $(checks_selftest)/libraries.txt
-	! CLOCK_TREE_ODB=$(checks_selftest)/clock_tree_bad.odb CLOCK_TREE_SDC=constraints/func.sdc CLOCK_TREE_CORNER=slow \
-	  CLOCK_TREE_LIBRARIES=$(checks_selftest)/libraries.txt $(clock_tree_run) > $(checks_selftest)/clock_tree.log 2>&1
-	grep -F "earliest" $(checks_selftest)/clock_tree.log | grep -F "ps at $$(cat $(checks_selftest)/clock_tree_moved.txt)"
-	grep "skew .* is over $(CLOCK_SKEW_LIMIT) ps" $(checks_selftest)/clock_tree.log
-	grep "register or memory clock pins on no clock tree (1)" $(checks_selftest)/clock_tree.log
-	grep "clock tree func slow: FAIL" $(checks_selftest)/clock_tree.log
+	BAD_ODB=$(CHECKS_TREE_ODB) BAD_OUTPUT=$(checks_selftest)/tree $(checks_openroad) scripts/clock_tree_bad_input.tcl
+	$(clock_tree_libraries) > $(checks_selftest)/tree/libraries.txt
+	! CLOCK_TREE_ODB=$(checks_selftest)/tree/clock_tree_bad.odb CLOCK_TREE_SDC=constraints/func.sdc CLOCK_TREE_CORNER=slow \
+	  CLOCK_TREE_LIBRARIES=$(checks_selftest)/tree/libraries.txt $(clock_tree_run) > $(checks_selftest)/tree/clock_tree.log 2>&1
+	grep -F "earliest" $(checks_selftest)/tree/clock_tree.log | grep -F "ps at $$(cat $(checks_selftest)/tree/clock_tree_moved.txt)"
+	grep "skew .* is over $(CLOCK_SKEW_LIMIT) ps" $(checks_selftest)/tree/clock_tree.log
+	grep "register or memory clock pins on no clock tree (1)" $(checks_selftest)/tree/clock_tree.log
+	grep "clock tree func slow: FAIL" $(checks_selftest)/tree/clock_tree.log
 	@echo "self-test: clock tree at the typical corner against a 10 ps slew limit"
 	! CLOCK_TREE_ODB=$(CHECKS_TREE_ODB) CLOCK_TREE_SDC=constraints/func.sdc CLOCK_TREE_CORNER=typical CLOCK_TREE_SLEW_LIMIT=10 \
-	  CLOCK_TREE_LIBRARIES=$(checks_selftest)/libraries.txt $(clock_tree_run) > $(checks_selftest)/clock_slew.log 2>&1
-	grep "clock-pin slew .* is over 10 ps" $(checks_selftest)/clock_slew.log
-	grep "clock tree func typical: FAIL" $(checks_selftest)/clock_slew.log
-	@echo "self-test: every check fails on its bad input"
+	  CLOCK_TREE_LIBRARIES=$(checks_selftest)/tree/libraries.txt $(clock_tree_run) > $(checks_selftest)/tree/clock_slew.log 2>&1
+	grep "clock-pin slew .* is over 10 ps" $(checks_selftest)/tree/clock_slew.log
+	grep "clock tree func typical: FAIL" $(checks_selftest)/tree/clock_slew.log

@@ -106,6 +106,8 @@ another.
 | `make own-checks` | SLVT share, utilization, scan shift, four-state reset simulation |
 | `make signoff` | everything to GDS, then the full sign-off and the own checks |
 | `make flow-status` | which flow stages would run, and which of their inputs changed |
+| `make handoff` | the views of each level (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, reports) into `build/handoff/LEVEL` |
+| `make headroom` | the frozen database timed with the kit update's scaled extraction and layer RC |
 
 Results go to `build/`, which is not part of the repository. Each flow stage keeps a stamp under
 `build/hdr_to_sdr/stamps` with the content of every file and setting that it reads (RTL, constraints, the
