@@ -426,8 +426,10 @@ being written returns the old word. A single-port bank with the chip enable low 
 Test
 ----
 
-Full scan with 16 chains, stitched by location, none mixing ``clk`` and ``cfg_clk``, so no lockup latch is
-needed. Scan flops are ``SDFH`` cells, which have only an inverted output, so each chain inverts between cells.
+Full scan with 16 chains, none mixing ``clk`` and ``cfg_clk``, so no lockup latch is needed. The chains are
+stitched by location at global placement, which fixes each chain's flops and ports. Once the trees are built,
+each chain is put in order of falling leaf arrival, with each leaf's flops in a nearest-neighbour walk, so that a
+shift hop either stays on one leaf or captures on a leaf that arrives no later than the launching one. Scan flops are ``SDFH`` cells, which have only an inverted output, so each chain inverts between cells.
 A project script swaps and stitches them on the database, because ``scan_replace`` fails on this kit. Clock gates
 are ``ICGx1_ASAP7_75t_L`` behind ``clock_gate``, with the test enable on ``scan_en``. The ``shift`` mode holds
 ``scan_en`` at 1 by case analysis, and both clocks run at 10 ns.
@@ -511,9 +513,9 @@ a margin, and take half of M9.
 Clock trees
 -----------
 
-Clock wires are estimated on M5. The memory clock pins are taken off the net before the trees are built and
-joined to the nearest leaf of the register tree after it, so that a memory is clocked with the registers around
-it. The ``cfg_clk`` tree is shorter than the ``clk`` tree, so its root is delayed by buffers until the mean arrival
+Clock wires are estimated on M5. The memory clock pins are taken off the net before the trees are built. After
+the tree, each memory gets a ``BUFx4f`` buffer of its own beside its clock pins, driven by the net that drives its
+nearest register leaf, so that a memory is clocked with the registers around it and loads no register leaf. The ``cfg_clk`` tree is shorter than the ``clk`` tree, so its root is delayed by buffers until the mean arrival
 of its registers is within one buffer of that of the ``clk`` registers. Insertion delay and skew are measured over
 the sinks of both clocks together, memories included.
 
@@ -522,8 +524,13 @@ Before the trees are built, the sinks of each gate are split by k-means into reg
 their middle, and each region beyond the first gets a copy of the gate at its middle, on the same clock, enable
 and test enable. The tree buffers are SLVT, in clusters of 16 sinks at most 30 um across. After the tree, every
 sink more than 55 ps before the latest one gets ``BUFx4f`` delay buffers ahead of it, or ahead of its leaf
-driver when the whole leaf is early. The last hold misses after routing are mended by delay buffers on the
-routed database, ahead of the filler cells.
+driver when the whole leaf is early. Every clock pin is held to 54 ps of slew at the typical corner, against
+the specification's 60 ps, because the late kit update adds wire capacitance to a tree that its ECO keeps.
+
+Hold is repaired after the tree and after global routing with an 18 ps margin. On r07 the hold slack of the
+endpoints near the margin fell by up to 12 ps from the placement estimate after the tree to sign-off's extracted
+figure at the fast corner, and flat timing at the top reads hold inside a block 4 to 6 ps worse than the block
+alone.
 
 Timing
 ------
