@@ -508,7 +508,9 @@ Signals use M1 to M7.
      - 2.4, 4.8
 
 The M9 straps carry the block's whole current from the edges, so they are as wide as the deck allows (2 um) less
-a margin, and take half of M9.
+a margin, and take half of M9. The memory grid has a halo of 0.2 um. pdngen takes the core's via stacks out of a
+macro's halo widened by the strap, so with a wider halo an M7 strap beside a macro loses its stacks and the rails
+of that channel are fed from one end only.
 
 Clock trees
 -----------
