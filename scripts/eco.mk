@@ -15,7 +15,7 @@ eco_scripts = flow/eco.tcl flow/eco/record.tcl flow/eco/route.tcl flow/kit_repla
 eco_orfs = $(flow_orfs) WORK_HOME=$(CURDIR)/$(ECO_WORK) DONT_USE_CELLS='$(flow_dont_use_layout)' \
   RCX_RULES=$(CURDIR)/$(KIT_DIR)/rcx_patterns_scaled.rules LAYER_PARASITICS_FILE=$(CURDIR)/$(KIT_DIR)/setRC_scaled.tcl
 
-.PHONY: eco eco-clean
+.PHONY: eco eco-before eco-signoff eco-clean
 
 eco: $(ECO_WORK)/6_final.odb $(ECO_WORK)/6_final.gds
 
@@ -50,6 +50,19 @@ $(ECO_WORK)/6_final.odb: $(eco_results)/6_1_fill.odb
 $(ECO_WORK)/6_final.gds: $(ECO_WORK)/6_final.odb
 	$(eco_orfs) do-gds
 	cp $(eco_results)/6_final.gds $@
+
+# the frozen database through the same final report, for the slack before the ECO on the updated kit
+eco_before = $(ECO_WORK)/before/results/asap7/hdr_to_sdr/base
+
+eco-before: $(ECO_WORK)/frozen/6_final.odb $(eco_kit)
+	mkdir -p $(eco_before)
+	cp $(ECO_WORK)/frozen/6_final.odb $(eco_before)/6_1_fill.odb
+	cp $(ECO_WORK)/frozen/6_final.sdc $(eco_before)/6_1_fill.sdc
+	$(eco_orfs) WORK_HOME=$(CURDIR)/$(ECO_WORK)/before do-6_report
+	cat $(ECO_WORK)/before/reports/asap7/hdr_to_sdr/base/6_corner_slack.rpt
+
+eco-signoff: eco
+	signoff run signoff/hdr_to_sdr_eco.toml -j $(SIGNOFF_JOBS) -D eco=$(ECO_WORK)
 
 eco-clean:
 	rm -rf $(ECO_WORK)
