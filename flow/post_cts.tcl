@@ -53,22 +53,30 @@ dict for {memory entries} $pins_of {
     }
   }
   set parent [[$leaf_driver findITerm A] getNet]
-  set pin_names {}
+  set iterms {}
   foreach entry $entries {
     set pin [lindex $entry 0]
     $pin connect $parent
-    lappend pin_names "$memory/[[$pin getMTerm] getName]"
+    lappend iterms $pin
   }
-  lappend buffered [list $memory $pin_names [expr {$x / 1000.0 - 2.0}] [expr {$y / 1000.0}] [$parent getName]]
+  lappend buffered [list $memory $iterms [expr {$x / 1000.0 - 2.0}] [expr {$y / 1000.0}] [$parent getName]]
 }
 
 estimate_parasitics -placement
 set memory_index 0
 foreach entry $buffered {
-  lassign $entry memory pin_names x y parent
-  insert_buffer -load_pins [get_pins $pin_names] -buffer_cell $::env(MEMORY_CLOCK_BUFFER) -location [list $x $y] \
+  lassign $entry memory iterms x y parent
+  # names hold brackets, so the pins are looked up literally
+  set load_pins [lmap iterm $iterms {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  insert_buffer -load_pins $load_pins -buffer_cell $::env(MEMORY_CLOCK_BUFFER) -location [list $x $y] \
     -buffer_name memory_clock_buffer_$memory_index -net_name memory_clock_$memory_index
-  puts "post_cts: $memory on memory_clock_buffer_$memory_index from $parent"
+  foreach iterm $iterms {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match memory_clock_buffer_* [[$driver getInst] getName]]} {
+      error "post_cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock buffer of its own"
+    }
+  }
+  puts "post_cts: $memory on [[[[lindex $iterms 0] getNet] getFirstOutput] getInst] getName] from $parent"
   incr memory_index
 }
 

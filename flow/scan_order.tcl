@@ -91,7 +91,7 @@ proc scan_order::arrange {flops} {
   set leaves [dict create]
   foreach inst $flops {
     set clock [$inst findITerm CLK]
-    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    set arrival [get_property [sta::find_pin [$inst getName]/CLK] arrival_max_rise]
     if {$arrival eq "" || [string match *INF $arrival]} {
       set arrival 0
     }

@@ -1,0 +1,70 @@
+# hold repair on the routed database
+# The flow repairs hold on estimated parasitics after the tree and after global routing, and a few
+# endpoints can still fall below zero once the block is extracted (r08: one scan hop at -1.1 ps at the fast
+# corner). Here the routed database is extracted, and every endpoint under ROUTE_HOLD_MARGIN gets delay
+# buffers, routed on the touched nets only, before the final report extracts it again.
+source $::env(ECO_RECORD_TCL)
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set margin $::env(ROUTE_HOLD_MARGIN)
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_1_repair.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+eco::report_slack "routed"
+
+set worst_hold 1e9
+foreach corner $::env(CORNERS) {
+  set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -sort_by_slack]
+  set worst_hold [expr {min($worst_hold, [get_property [lindex $paths 0] slack])}]
+}
+if {$worst_hold >= $margin} {
+  eco::stamp [format "worst hold slack %.1f ps, no repair under the %s ps margin" $worst_hold $margin]
+  return
+}
+
+remove_fillers
+set placement_start [eco::placement]
+set connections_start [eco::connections]
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+
+# only the new cells move
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set changes [eco::compare $placement_start [eco::placement]]
+set touched [eco::touched_nets $changes $connections_start]
+foreach name $touched {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+eco::stamp "[llength $touched] nets touched, their wires destroyed"
+global_route -end_incremental
+eco::report_changes $changes $placement_start {}
+
+set access_nets $reports/route_repair_access_nets.txt
+source $::env(ECO_ROUTE_TCL)
+
+filler_placement $::env(ROUTE_REPAIR_FILL_CELLS)
+check_placement
+global_connect
+file delete $spef
