@@ -35,12 +35,19 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 
-# only the new cells move
+# The clock tree's cells and sinks stay in place. With every other cell locked too the legalizer left the
+# new buffer on a locked cell (DPL-0033), so their neighbours may move, and their nets count as touched.
 set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
   }
 }
 detailed_placement
