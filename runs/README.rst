@@ -88,3 +88,13 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      - 0 router markers; sign-off drc passed
      - 16,389 um2, 57% of the core; SLVT 1.18%
      - ``r07_channel_straps.rst``
+   * - r08
+     - 435f303, 134044b (clean clone)
+     - GDS and sign-off (SIGNOFF FAIL)
+     - +14.4 (sign-off, SS); +13.5 in the flow's report
+     - 0
+     - -1.1 (sign-off, FF, one scan hop); 4,830 hold buffers
+     - 0
+     - 0 router markers; sign-off drc passed
+     - cell area 11,162 um2; SLVT 3.72%; 2,013 clock delay buffers
+     - ``r08_closure.rst``
