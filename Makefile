@@ -8,7 +8,7 @@ include flow/flow.mk
 include scripts/checks.mk
 -include scripts/kit.mk scripts/eco.mk scripts/handoff.mk
 
-.PHONY: all test tables cases generated-check model-test bench function early signoff layout-image ci clean
+.PHONY: all test tables cases generated-check model-test bench function early signoff own-checks-eco layout-image ci clean
 
 all: final
 
@@ -53,9 +53,20 @@ early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(flow_results)/3_place.odb
 
 # the command and the project's own checks both run, and the target fails if either fails
+# The frozen level first, then the kit-update ECO on its routed database.
 signoff: final
 	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	exit $$status
+
+# the own checks on the ECO's database, its clock tree on the updated kit's extraction
+own-checks-eco:
+	@status=0; $(MAKE) --no-print-directory own-checks CHECKS_ODB=$(ECO_WORK)/6_final.odb \
+	  CHECKS_SPEF=$(eco_results)/6_final.spef CHECKS_DIR=build/checks_eco || status=1; \
+	$(MAKE) --no-print-directory banned-check ODB=$(ECO_WORK)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory macro-check ODB=$(ECO_WORK)/6_final.odb || status=1; \
 	exit $$status
 
 # the routed layout picture of the README, written from the final DEF
