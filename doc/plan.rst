@@ -546,6 +546,33 @@ section's budget. The clock trees are built for 300 ps
 of insertion and 60 ps of skew at the slow corner, against the specification's 350 and 80 ps, with every
 ``cfg_clk`` sink inside the range of the ``clk`` sinks.
 
+Late kit update
+---------------
+
+After the first sign-off the kit changes. Every cell rated xp33 or weaker is banned in every Vt flavor, as are
+the SLVT flip-flops, scan flops, latches and clock gates, and wire capacitance rises by 10% on M1 to M3 and by
+6% on M4 to M7. ``scripts/kit_update.py`` writes the banned list (147 masters), the scaled layer RC and a scaled
+copy of the extraction rules under ``build/kit_update`` from the kit's own files on every build.
+
+The frozen design holds no banned cell. The flow keeps every ``xp`` drive out of synthesis and repair, and no
+sequential cell or clock gate is SLVT, so the update reaches the block through its wires alone. The
+replacements of ``flow/kit_replace.tcl`` (a swap to the smallest allowed drive for the twelve functions that
+have one, the xp75 drive for NAND4 and NOR4, and a function-equal pair for the rest) are proven equal to the
+cells they replace by ``make kit-replace-proof``, and exercised on a copy of the database with injected cells.
+
+The ECO (``make eco``, ``flow/eco.tcl``) runs on the frozen routed database and never reruns an earlier
+stage. It follows the flow's own order after global routing, in two windows of incremental global routing.
+The first replaces and legalizes the banned cells. The second repairs slew and capacitance, setup and hold on
+the scaled layer RC, with the banned list as dont-use and the clock tree's cells and sinks held, and then
+destroys the wires of every net on a new, moved or re-mastered pin. Only those nets keep their global routing
+guides for detailed routing, because the router routes every guided net of a database read in a new session
+again. Fill, the flow's final report on the scaled extraction rules and the GDS follow. The ECO is signed off
+as ``hdr_to_sdr_eco`` with the same limits and a ``[frozen]`` table, and its own checks read the scaled
+extraction too.
+
+Timed on the scaled extraction, r07's routed database lost 12.4 ps of setup at the slow corner (19.1 to
+6.7 ps) and gained hold, and its clock-pin slew rose by 0.2 ps at the typical corner (``make headroom``).
+
 RTL freeze
 ----------
 
