@@ -98,3 +98,13 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      - 0 router markers; sign-off drc passed
      - cell area 11,162 um2; SLVT 3.72%; 2,013 clock delay buffers
      - ``r08_closure.rst``
+   * - r07e
+     - 435f303, 31742d5 (ECO on r07's 6_final.odb)
+     - detailed routing, second pass (session stopped, no database)
+     - -1.3 (estimate after repair, scaled RC); +6.3 extracted before the ECO
+     -
+     - +23.3 at the fast corner (estimate); no hold buffer at 18 ps
+     -
+     - 773 markers after the first pass, 657 at 60% of the second
+     - 6 buffers added, 12 re-mastered, 6 moved; 65 nets routed
+     - ``r07e_eco_kit_update.rst``
