@@ -55,7 +55,7 @@ early: place
 # the command and the project's own checks both run, and the target fails if either fails
 # The frozen level first, then the kit-update ECO on its routed database.
 signoff: final
-	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	@status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \

@@ -84,10 +84,13 @@ export SETUP_SLACK_MARGIN = 0
 # final report
 export PRE_FINAL_REPORT_TCL = $(flow_dir)/pre_final_report.tcl
 # Hold is repaired once more on the extracted database, to 5 ps, which flat timing at the top takes from a
-# block (4 to 6 ps). The final stage does not get the route stage's filler list, so it is passed on here.
+# block (4 to 6 ps). The final stage does not get the route stage's filler list and layers, so they are passed
+# on here.
 export ROUTE_REPAIR_TCL = $(flow_dir)/route_repair.tcl
 export ECO_RECORD_TCL = $(flow_dir)/eco/record.tcl
 export ECO_ROUTE_TCL = $(flow_dir)/eco/route.tcl
 export ROUTE_HOLD_MARGIN = 5
 export ROUTE_REPAIR_FILL_CELLS = $(FILL_CELLS)
+export ROUTE_REPAIR_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export ROUTE_REPAIR_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export POST_FINAL_REPORT_TCL = $(flow_dir)/post_final_report.tcl

@@ -28,6 +28,10 @@ if {$worst_hold >= $margin} {
   return
 }
 
+# The final stage does not get the route stage's layer settings. Without them the router took M1 and every
+# layer above M7 for routing, and its first pass on ten nets found 1.6 million markers (r09).
+set_routing_layers -signal $::env(ROUTE_REPAIR_SIGNAL_LAYERS) -clock $::env(ROUTE_REPAIR_CLOCK_LAYERS)
+
 remove_fillers
 set placement_start [eco::placement]
 set connections_start [eco::connections]

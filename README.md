@@ -55,11 +55,19 @@ on a bad input.
   72,585 cells at `SEGMENTS` 64, the fewest of the allowed 16, 32 and 64, because a shorter fraction narrows the
   evaluators' multipliers by more than the wider tables cost. The planned size is therefore the measured 72,600
   cells, and the locked `cells` figure of 100,000 is only the ceiling of the size check.
-- Hold repair needs about 15,700 buffers, most of them on scan paths, which are timed at the functional period.
-- A hold ECO on the routed database was tried and dropped: its reroute in a new session routed every net over
-  the existing wires (runs/r06_gate_regions.rst). The last hold misses are left to repair after global routing,
-  and no scripted ECO stage exists yet.
-- VDD drop rose from 1.38% (r06) to 1.87% (r07) with the denser M7 straps, and where it peaks was not examined.
+- Hold repair in r07 took 15,677 buffers. Hold does not depend on the period, so the shift paths' timing at the
+  functional period was not the cause. The causes were scan hops between leaves (chains are stitched before
+  the tree exists) and the 25 ps margin, under which most hops inside a leaf fell. The chains are now ordered
+  by leaf arrival after the tree and the margin is 18 ps, from the measured gap between the flow's estimate and
+  sign-off (runs/r08_closure.rst). The memories' 50 ps of address and data hold keeps their buffers whatever
+  the margin.
+- The clock buffers of the two-port histogram memories arrive up to 34 ps after the registers on the placement
+  estimate, since a `BUFx4f` drives two clock pins of 25 fF each. Balancing then delays early sinks towards
+  them (196 delay buffers in r09, against 1 in r07).
+- The tree step's log line for each memory buffer prints an object handle instead of the buffer's name.
+- A new session's detailed routing routes every net that still has global routing guides, which is why the
+  earlier hold ECO rerouted the whole block. The routed hold repair and the kit-update ECO keep the guides of
+  the touched nets only. The router's first pass still visits the whole die, at about 27 GB.
 - `cfg_clk` registers arrive up to 4.6 ps before the earliest `clk` register at the slow corner (r07), against
   the specification's aim that every `cfg_clk` sink lies inside the `clk` range.
 - Two mutants survive and are equivalent at the ports: the histogram write clock inverted (every same-address
