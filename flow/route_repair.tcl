@@ -8,10 +8,18 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 set margin $::env(ROUTE_HOLD_MARGIN)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/6_1_repair.spef
-write_spef $spef
+# Extraction runs in a session of its own. After extract_parasitics in this session the router found
+# 730,945 markers on ten nets (r09), so this session's wires are left as they were read.
+set scratch $::env(RESULTS_DIR)/6_1_repair
+set spef $scratch.spef
+write_db $scratch.odb
+set handle [open $scratch.tcl w]
+puts $handle "read_db $scratch.odb"
+puts $handle "define_process_corner -ext_model_index 0 X"
+puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $handle "write_spef $spef"
+close $handle
+exec openroad -no_init -exit -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] $scratch.tcl > $scratch.log 2>@1
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -25,6 +33,7 @@ foreach corner $::env(CORNERS) {
 }
 if {$worst_hold >= $margin} {
   eco::stamp [format "worst hold slack %.1f ps, no repair under the %s ps margin" $worst_hold $margin]
+  file delete $spef $scratch.odb $scratch.tcl
   return
 }
 
@@ -78,4 +87,4 @@ source $::env(ECO_ROUTE_TCL)
 filler_placement $::env(ROUTE_REPAIR_FILL_CELLS)
 check_placement
 global_connect
-file delete $spef
+file delete $spef $scratch.odb $scratch.tcl
