@@ -108,3 +108,13 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      - 773 markers after the first pass, 657 at 60% of the second
      - 6 buffers added, 12 re-mastered, 6 moved; 65 nets routed
      - ``r07e_eco_kit_update.rst``
+   * - r09
+     - 435f303, ea7c64a to cfd7c5f (clean clone; final stage without the routed hold repair)
+     - GDS and sign-off (SIGNOFF FAIL on record only)
+     - +19.3 (sign-off, SS)
+     - 0
+     - +1.0 (sign-off, FF); -1.1 on the flow's extraction; 7,414 hold buffers
+     - 0
+     - 0 router markers; sign-off drc passed
+     - cell area 10,899 um2; SLVT 1.54%
+     - ``r09_clean_signoff.rst``

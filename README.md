@@ -15,32 +15,42 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen (see the specification's RTL freeze section). On the routed
-database of run r07, `signoff run` passes 28 groups and leaves one open: a single clock pin has 60.6 ps of slew
-at the typical corner against 60 ps. That item stands in [signoff/pending](signoff/pending), so the verdict is
-SIGNOFF OPEN, not PASS. The project's own checks all pass on that database. The run's figures are recorded in
-[runs/signoff.csv](runs/signoff.csv).
+The block is **not signed off**. The RTL is frozen (see the specification's RTL freeze section).
+
+The last clean rebuild, r09, ran `make signoff` in a fresh clone with an empty build folder
+([runs/r09_clean_signoff.rst](runs/r09_clean_signoff.rst)). It reached a routed database at 0 router markers.
+Its final stage, which extracts the routed block and repairs hold to 5 ps, found five endpoints under that
+margin (worst -1.1 ps at the fast corner on the flow's extraction), but the detailed routing of their ten nets
+had not converged when the session ended (303 markers after the first pass over the die). To read the rest of
+the database, the final stage was run once more with the repair turned off on make's command line
+(`ROUTE_HOLD_MARGIN=-1000`), which no committed file gives, and `signoff run` was run on that database. Its
+verdict was SIGNOFF FAIL on `record` alone (cell area 10,899 um2 against r07's recorded 11,477 um2), with the
+other 28 groups passing. Its figures are below and are not recorded in [runs/signoff.csv](runs/signoff.csv),
+which still holds r07's, because no committed file builds that database. The
+own clock script fails at the typical corner on the two-port histogram memories' clock pins (71.3 ps against
+the 54 ps target), which stands in [signoff/pending](signoff/pending). The kit-update ECO level
+(`hdr_to_sdr_eco`) has its stage, configuration and checks, but no completed run.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 1.0 ns | +19.1 ps at SS (sign-off) | r07, d9d30f4 |
-| Hold | 0 | +12.0 ps at FF (sign-off) | r07, d9d30f4 |
-| Router markers, DRC | 0, no class beyond a stock block's | 0, sign-off drc passed | r07, d9d30f4 |
-| LVS | clean | sign-off lvs passed | r07, d9d30f4 |
-| Insertion delay, both clocks together | 350 ps | 293.6 ps at the slow corner, routed, flow's SPEF | r07, d9d30f4 |
-| Skew, both clocks together, memories in | 80 ps | 63.7 ps at the slow corner, routed | r07, d9d30f4 |
-| Clock-pin slew | 60 ps at TT | 60.6 ps at 1 of 8,524 pins (missed) | r07, d9d30f4 |
-| Static IR drop | 2% per rail | VDD 1.87%, VSS 1.20% | r07, d9d30f4 |
+| Core clock, setup | 1.0 ns | +19.3 ps at SS (sign-off) | r09 without routed repair, cfd7c5f |
+| Hold | 0 | +1.0 ps at FF (sign-off); -1.1 ps on the flow's extraction, under the 5 ps repair margin | r09 without routed repair, cfd7c5f |
+| Router markers, DRC | 0, no class beyond a stock block's | 0, sign-off drc passed | r09, cfd7c5f |
+| LVS | clean | sign-off lvs passed | r09, cfd7c5f |
+| Insertion delay, both clocks together | 350 ps | 316.1 ps at the slow corner, routed, flow's SPEF | r09, cfd7c5f |
+| Skew, both clocks together, memories in | 80 ps | 66.2 ps slow, 49.1 ps typical, 42.4 ps fast | r09, cfd7c5f |
+| Clock-pin slew | 60 ps at TT (54 ps the specification's own target) | registers 47.4 ps; memory pins 71.3 ps (own target missed) | r09, cfd7c5f |
+| Static IR drop | 2% per rail | VDD 1.18% at `u_hist_bank[0]`, VSS 1.53% at the histogram memory's clock buffer | r09, cfd7c5f |
 | Latency, fixed | at most 42 cycles | 36, spread 0 | bench workload, 435f303 |
 | Throughput inside a frame | 1 pixel a cycle | 0 input stall cycles | bench workload, 435f303 |
 | Idle cycles between frames | at most 16,384 | 2,375 | bench workload, 435f303 |
-| Starting utilization | 52% | 51.42% from the cells, placed | r07, d9d30f4 |
-| SLVT share | at most 35% | 1.18% | r07, d9d30f4 |
-| Size | estimate, about 50,000 cells planned, 72,600 after trial synthesis | 72,577 cells synthesized, 86,766 routed | r07, d9d30f4 |
-| Power | | 76.2 mW (sign-off's estimate, macros as the limits state) | r07, d9d30f4 |
+| Starting utilization | 52% | 51.42% from the cells, placed | r09, cfd7c5f |
+| SLVT share | at most 35% | 1.54% | r09, cfd7c5f |
+| Size | estimate, about 50,000 cells planned, 72,600 after trial synthesis | 72,577 cells synthesized | r09, cfd7c5f |
+| Power | | 76.3 mW (sign-off's estimate, macros as the limits state) | r09, cfd7c5f |
 | Coverage | 90% lines and branches | 97.7% lines, 97.3% branches | signoff coverage, 420fcb7 |
 | Mutants | 85% and 70% | 29 of 30, 19 of 20 | signoff mutants, ee3798e |
-| Outline | twice as wide as tall | 243.54 x 121.77 um die (29,656 um2), core 241.38 x 119.61 um (28,871 um2) | r07 |
+| Outline | twice as wide as tall, die at most 29,660 um2 | 243.54 x 121.77 um die (29,656 um2), core 241.38 x 119.61 um (28,871 um2) | r09 |
 
 The project's own checks (`make own-checks`) cover what `signoff` does not measure: the SLVT share, utilization
 from the cells, insertion delay and skew over both clocks at every corner and mode, a scan shift through all 16
@@ -49,8 +59,10 @@ on a bad input.
 
 ## Open items and known weaknesses
 
-- One clock pin (`u_histogram.write_valid`) has 60.6 ps of slew at the typical corner, against 60 ps. Its leaf
-  also clocks both ports of `u_hist_bank[0]` (signoff/pending).
+- The routed hold repair's detailed routing visits the whole die and did not converge within r09's session
+  (303 markers after its first pass on ten nets). It has not yet produced a database.
+- The histogram memories' clock pins reach 71.3 ps of slew at the typical corner behind their `BUFx4f`
+  (signoff/pending). A stronger buffer is the fix and has not been run.
 - The requirements give the cell count as an estimate that follows trial synthesis. Trial synthesis (r01) gave
   72,585 cells at `SEGMENTS` 64, the fewest of the allowed 16, 32 and 64, because a shorter fraction narrows the
   evaluators' multipliers by more than the wider tables cost. The planned size is therefore the measured 72,600
