@@ -42,13 +42,20 @@ set_load 5 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
+# The flow times the inputs' hold FLOW_PORT_HOLD_MARGIN ps earlier than the budget. Input paths lost up to
+# 17 ps of hold between the global-route repair and sign-off, where register paths lost up to 12, since the
+# reference register is picked again on the routed tree (r09: scan_in[13] at +1.0 ps at the fast corner).
+set input_hold_delay 0
+if {[info exists ::env(FLOW_PORT_HOLD_MARGIN)]} {
+  set input_hold_delay [expr {-$::env(FLOW_PORT_HOLD_MARGIN)}]
+}
 set clk_arrival [at_mean_arrival clk]
 set cfg_arrival [at_mean_arrival cfg_clk]
 
 # pixel stream in, west
 set pixel_inputs [get_ports {s_pix_tdata[*] s_pix_tvalid s_pix_tuser s_pix_tlast m_pix_tready}]
 set_input_delay {*}$clk_arrival -max 400 $pixel_inputs
-set_input_delay {*}$clk_arrival -min 0 $pixel_inputs
+set_input_delay {*}$clk_arrival -min $input_hold_delay $pixel_inputs
 
 # pixel stream out, east
 set pixel_outputs [get_ports {m_pix_tdata[*] m_pix_tvalid m_pix_tuser m_pix_tlast s_pix_tready}]
@@ -58,7 +65,7 @@ set_output_delay {*}$clk_arrival -min 0 $pixel_outputs
 # grain template stream, north
 set grain_inputs [get_ports {s_grain_tdata[*] s_grain_tvalid s_grain_tlast}]
 set_input_delay {*}$clk_arrival -max 550 $grain_inputs
-set_input_delay {*}$clk_arrival -min 0 $grain_inputs
+set_input_delay {*}$clk_arrival -min $input_hold_delay $grain_inputs
 set_output_delay {*}$clk_arrival -max 550 [get_ports s_grain_tready]
 set_output_delay {*}$clk_arrival -min 0 [get_ports s_grain_tready]
 
@@ -72,7 +79,7 @@ for {set chain 0} {$chain < 14} {incr chain} {
 }
 set core_inputs [get_ports [concat rst_n scan_en $clk_scan_inputs]]
 set_input_delay {*}$clk_arrival -max 400 $core_inputs
-set_input_delay {*}$clk_arrival -min 0 $core_inputs
+set_input_delay {*}$clk_arrival -min $input_hold_delay $core_inputs
 set core_outputs [get_ports $clk_scan_outputs]
 set_output_delay {*}$clk_arrival -max 450 $core_outputs
 set_output_delay {*}$clk_arrival -min 0 $core_outputs
@@ -81,7 +88,7 @@ set_output_delay {*}$clk_arrival -min 0 $core_outputs
 set cfg_inputs [get_ports {cfg_awaddr[*] cfg_awvalid cfg_wdata[*] cfg_wstrb[*] cfg_wvalid cfg_bready
   cfg_araddr[*] cfg_arvalid cfg_rready cfg_rst_n}]
 set_input_delay {*}$cfg_arrival -max 1000 $cfg_inputs
-set_input_delay {*}$cfg_arrival -min 0 $cfg_inputs
+set_input_delay {*}$cfg_arrival -min $input_hold_delay $cfg_inputs
 set cfg_outputs [get_ports {cfg_awready cfg_wready cfg_bresp[*] cfg_bvalid cfg_arready cfg_rdata[*]
   cfg_rresp[*] cfg_rvalid cfg_irq}]
 set_output_delay {*}$cfg_arrival -max 1000 $cfg_outputs
@@ -90,7 +97,7 @@ set_output_delay {*}$cfg_arrival -min 0 $cfg_outputs
 # cfg_clk scan chains, south
 set cfg_scan_inputs [get_ports {scan_in[14] scan_in[15]}]
 set_input_delay {*}$cfg_arrival -max 400 $cfg_scan_inputs
-set_input_delay {*}$cfg_arrival -min 0 $cfg_scan_inputs
+set_input_delay {*}$cfg_arrival -min $input_hold_delay $cfg_scan_inputs
 set cfg_scan_outputs [get_ports {scan_out[14] scan_out[15]}]
 set_output_delay {*}$cfg_arrival -max 450 $cfg_scan_outputs
 set_output_delay {*}$cfg_arrival -min 0 $cfg_scan_outputs

@@ -27,6 +27,8 @@ export ASAP7_USE_VT = LVT SLVT
 export SDC_FILE = $(project_dir)/constraints/func.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 export FLOW_SCAN_EN_FREE = 1
+# inputs' hold is timed 10 ps early in the flow (see the constraints), not at sign-off
+export FLOW_PORT_HOLD_MARGIN = 10
 
 # synthesis
 export VERILOG_FILES = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join("$(project_dir)/" + name for name in json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -70,7 +72,9 @@ export CTS_BUF_DISTANCE = 60
 export CLOCK_GATE_RADIUS = 60
 export CLOCK_BALANCE_TCL = $(flow_dir)/clock_balance.tcl
 export CLOCK_BALANCE_WINDOW = 55
-export MEMORY_CLOCK_BUFFER = BUFx4f_ASAP7_75t_SL
+# A BUFx4f drove each memory's two clock pins at 71.3 ps of slew at the typical corner, 34 ps after the
+# leaves, and the balancing then delayed 196 register pins to it (r09).
+export MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export SCAN_ORDER_TCL = $(flow_dir)/scan_order.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl

@@ -7,17 +7,37 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file dirname [info script]]/eco/record.tcl
 source [file dirname [info script]]/kit_replace.tcl
 
+set results $::env(ECO_RESULTS)
+set reports $::env(ECO_REPORTS)
+file mkdir $results $reports
+
+# The frozen database extracted with the updated kit's rules, in a session of its own (an extraction in the
+# routing session left the router with 730,945 markers in r09).
+set spef $results/frozen_scaled.spef
+set handle [open $results/extract.tcl w]
+puts $handle "read_db $::env(ECO_START)"
+puts $handle "define_process_corner -ext_model_index 0 X"
+puts $handle "extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)"
+puts $handle "write_spef $spef"
+close $handle
+exec openroad -no_init -exit -threads $::env(ECO_THREADS) $results/extract.tcl > $results/extract.log 2>@1
+
 log_cmd read_db $::env(ECO_START)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+# the constraints as sign-off reads them, with scan_en free as in the flow, each port budget counted from
+# the register picked on this tree
+unset -nocomplain ::env(FLOW_PORT_HOLD_MARGIN)
+set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 set_cmd_units -time ps
 set block [ord::get_db_block]
-set results $::env(ECO_RESULTS)
-set reports $::env(ECO_REPORTS)
-file mkdir $results $reports
 
 eco::stamp "frozen database read"
+eco::report_slack "frozen, updated kit's extraction"
 log_cmd remove_fillers
 set placement_start [eco::placement]
 set connections_start [eco::connections]
@@ -70,19 +90,49 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 kit_replace::legalize $replaced
 log_cmd global_route -end_incremental -congestion_report_file $reports/congestion_eco_replace.rpt
 
-# parasitics of the updated kit
-source $::env(ECO_SET_RC)
-log_cmd estimate_parasitics -global_routing
-eco::report_slack "after replacement, global routing"
+# Window 2 runs when a cell was replaced, or when the extraction shows a setup miss or hold under the flow's
+# routed margin at a corner. On r07 the global-routing estimate with the scaled layer RC read setup 20 ps
+# worse at the slow corner than the scaled extraction did (-13.0 against +6.7 ps), and a repair on the
+# estimate alone would reroute the block for a miss that the extraction does not show.
+set replaced_count [expr {[llength [dict get $replaced remastered]] + [llength [dict get $replaced created]] \
+  + [llength [dict get $replaced removed]]}]
+set misses {}
+foreach corner $::env(CORNERS) {
+  foreach {delay limit} [list max 0 min $::env(ROUTE_HOLD_MARGIN)] {
+    set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      error "eco: no $delay path at $corner"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    if {$slack < $limit} {
+      lappend misses [format "%s %s %.1f ps under %s" $corner $delay $slack $limit]
+    }
+  }
+}
+set window2 [expr {$replaced_count > 0 || [llength $misses] > 0}]
+if {$window2} {
+  eco::stamp "window 2 runs: $replaced_count cells replaced; [join $misses {; }]"
+} else {
+  eco::stamp "window 2 skipped: no cell replaced, setup and hold met on the updated kit's extraction"
+}
 
-# window 2: repair as the flow does it after global routing, with the banned masters as dont-use
-log_cmd global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-set_dont_use [dict keys [kit_replace::read_banned $::env(ECO_BANNED)]]
-repair_design_helper
-log_cmd estimate_parasitics -global_routing
-repair_timing_helper -setup
-repair_timing_helper -hold
+if {$window2} {
+  # parasitics of the updated kit
+  source $::env(ECO_SET_RC)
+  log_cmd estimate_parasitics -global_routing
+  eco::report_slack "after replacement, global routing"
+
+  # window 2: repair as the flow does it after global routing, with the banned masters as dont-use
+  log_cmd global_route -start_incremental
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_dont_use [dict keys [kit_replace::read_banned $::env(ECO_BANNED)]]
+  repair_design_helper
+  log_cmd estimate_parasitics -global_routing
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+} else {
+  log_cmd global_route -start_incremental
+}
 
 # The tree's cells and sinks stay where they are, so that the tree keeps its places and wires.
 set held {}
@@ -126,11 +176,18 @@ foreach name $touched {
 }
 eco::stamp "[llength $touched] nets touched, their wires destroyed"
 log_cmd global_route -end_incremental -congestion_report_file $reports/congestion_eco_repair.rpt
-log_cmd estimate_parasitics -global_routing
-eco::report_slack "after repair, global routing"
 eco::report_changes $changes $placement_start $kit_classes
 
-source [file dirname [info script]]/eco/route.tcl
+# Every net is routed again from its guides when any was touched (see the routing script for why).
+if {[llength $touched] > 0} {
+  log_cmd estimate_parasitics -global_routing
+  eco::report_slack "after repair, global routing"
+  set ::eco::route_all 1
+  source [file dirname [info script]]/eco/route.tcl
+} else {
+  set rerouted {}
+  eco::stamp "no net touched, detailed routing skipped"
+}
 
 # nets whose wiring differs from the frozen database, the router's own rip-ups included
 set wiring_end [eco::wiring]

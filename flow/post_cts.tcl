@@ -76,7 +76,7 @@ foreach entry $buffered {
       error "post_cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock buffer of its own"
     }
   }
-  puts "post_cts: $memory on [[[[lindex $iterms 0] getNet] getFirstOutput] getInst] getName] from $parent"
+  puts "post_cts: $memory on [[[[[lindex $iterms 0] getNet] getFirstOutput] getInst] getName] from $parent"
   incr memory_index
 }
 

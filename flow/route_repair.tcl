@@ -1,8 +1,8 @@
 # hold repair on the routed database
 # The flow repairs hold on estimated parasitics after the tree and after global routing, and a few
 # endpoints can still fall below zero once the block is extracted (r08: one scan hop at -1.1 ps at the fast
-# corner). Here the routed database is extracted, and every endpoint under ROUTE_HOLD_MARGIN gets delay
-# buffers, routed on the touched nets only, before the final report extracts it again.
+# corner). Here the routed database is extracted, and if an endpoint is under ROUTE_HOLD_MARGIN, it gets
+# delay buffers and the block is routed again, before the final report extracts it again.
 source $::env(ECO_RECORD_TCL)
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
@@ -23,6 +23,12 @@ exec openroad -no_init -exit -threads [expr {[info exists ::env(NUM_CORES)] ? $:
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+# The constraints are read again on the extracted tree, without the flow's early input hold, so that each
+# port budget counts from the register that sign-off picks. The written constraints keep the register of the
+# tree stage, whose arrival was 4.6 ps off sign-off's at the fast corner (r09, scan_in[13]).
+unset -nocomplain ::env(FLOW_PORT_HOLD_MARGIN)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 eco::report_slack "routed"
 
@@ -81,7 +87,9 @@ eco::stamp "[llength $touched] nets touched, their wires destroyed"
 global_route -end_incremental
 eco::report_changes $changes $placement_start {}
 
+# every net is routed again from its guides (see the ECO's routing script for why)
 set access_nets $reports/route_repair_access_nets.txt
+set ::eco::route_all 1
 source $::env(ECO_ROUTE_TCL)
 
 filler_placement $::env(ROUTE_REPAIR_FILL_CELLS)

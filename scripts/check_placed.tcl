@@ -6,7 +6,7 @@ source $::env(FLOW_HOME)/scripts/read_liberty.tcl
 read_db $::env(CHECK_ODB)
 
 # the mode's constraints are read as sign-off reads them, with scan_en held
-unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+unset -nocomplain ::env(FLOW_SCAN_EN_FREE) ::env(FLOW_PORT_HOLD_MARGIN)
 set block [ord::get_db_block]
 set failures {}
 

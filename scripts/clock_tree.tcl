@@ -75,7 +75,7 @@ if {$block eq "NULL"} {
 }
 
 # constraints as the flow reads them after the tree, with scan_en held by the mode
-unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+unset -nocomplain ::env(FLOW_SCAN_EN_FREE) ::env(FLOW_PORT_HOLD_MARGIN)
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc_file} message]} {
   fail "$sdc_file: $message"

@@ -32,10 +32,11 @@ $(eco_objects)/vars.tcl: flow/config.mk flow/flow.mk
 	$(eco_orfs) vars
 
 # The session holds the router's lock from start to end, because its detailed_route cannot wait on its own.
-$(eco_results)/6_1_fill.odb: $(ECO_WORK)/frozen/6_final.odb $(eco_objects)/vars.tcl $(eco_kit) $(eco_scripts)
+$(eco_results)/6_1_fill.odb: $(ECO_WORK)/frozen/6_final.odb $(eco_objects)/vars.tcl $(eco_kit) $(eco_scripts) constraints/func.sdc
 	mkdir -p $(eco_results) $(eco_logs) $(eco_reports)
 	FLOW_HOME=$(FLOW_HOME) ECO_VARS=$(eco_objects)/vars.tcl ECO_START=$(ECO_WORK)/frozen/6_final.odb \
-	  ECO_SDC=$(ECO_WORK)/frozen/6_final.sdc ECO_BANNED=$(KIT_DIR)/banned_masters.txt \
+	  ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_RCX_RULES=$(KIT_DIR)/rcx_patterns_scaled.rules \
+	  ECO_THREADS=$(ECO_THREADS) ECO_BANNED=$(KIT_DIR)/banned_masters.txt \
 	  ECO_SET_RC=$(KIT_DIR)/setRC_scaled.tcl ECO_RESULTS=$(eco_results) ECO_REPORTS=$(eco_reports) \
 	  flock $(ECO_LOCK) openroad -no_init -exit -threads $(ECO_THREADS) flow/eco.tcl > $(eco_logs)/5_eco.log 2>&1 \
 	  || { tail -30 $(eco_logs)/5_eco.log; exit 1; }

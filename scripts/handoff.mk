@@ -11,7 +11,7 @@ ECO_RULES ?= $(wildcard $(or $(KIT_DIR),build/kit_update)/rcx_patterns_scaled.ru
 handoff_kit = $(FLOW_HOME)/platforms/asap7
 handoff_kit_rules = $(handoff_kit)/rcx_patterns.rules
 handoff_tech_lef = $(handoff_kit)/lef/asap7_tech_1x_201209.lef
-handoff_openroad = env -u FLOW_SCAN_EN_FREE openroad -no_init -exit -threads 4
+handoff_openroad = env -u FLOW_SCAN_EN_FREE -u FLOW_PORT_HOLD_MARGIN openroad -no_init -exit -threads 4
 handoff_design = hdr_to_sdr
 handoff_memories = fakeram_256x128 fakeram7_256x32 fakeregfile_128x64
 

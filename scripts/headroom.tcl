@@ -48,7 +48,7 @@ proc read_design {} {
 
 # constraints of the functional mode as sign-off reads them, scan_en held low
 proc read_constraints {} {
-  unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+  unset -nocomplain ::env(FLOW_SCAN_EN_FREE) ::env(FLOW_PORT_HOLD_MARGIN)
   set ::clock_tree_built 1
   set sdc [readable [setting HEADROOM_SDC]]
   if {[catch {read_sdc $sdc} message]} {

@@ -1,23 +1,48 @@
 # Only the touched nets keep their guides. In a new session detailed_route routes every net that has a guide
 # again, over its own wires (r06's hold ECO: 1.9 million markers in the first pass). The other nets' guides
 # are put back once routing is done.
+# With ::eco::route_all set, every signal net loses its wires instead and keeps its guides, and the router
+# routes the block again from the guides, as in the route stage. On the routed block the router's first pass
+# over the touched nets alone left 303 markers in the untouched wiring (r09) and 773 (r07e), and later passes
+# did not clear them.
 set keep [dict create]
 foreach name $touched {
   dict set keep $name 1
 }
 set saved_guides [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $keep [$net getName]]} {
-    continue
+if {[info exists ::eco::route_all] && $::eco::route_all} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0 && ![dict exists $keep [$net getName]]} {
+      error "eco: [$net getName] is routed but has no guide to route it again"
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  set saved {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  eco::stamp "wires of $destroyed nets destroyed, every guide kept"
+  set touched {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend touched [$net getName]
+    }
   }
-  dict set saved_guides [$net getName] $saved
-  $net clearGuides
+} else {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $keep [$net getName]]} {
+      continue
+    }
+    set saved {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set saved_guides [$net getName] $saved
+    $net clearGuides
+  }
 }
 
 proc eco::restore_guides {net saved} {
