@@ -44,9 +44,11 @@ set connections_start [eco::connections]
 set wiring_start [eco::wiring]
 
 # clock tree
-# The flow's repair leaves clock nets alone. dont_touch keeps the tree's cells and its sinks as they are too,
-# because a resized register has other clock pin shapes and grows into its locked neighbor. It is cleared
-# again after repair, so that the database carries none.
+# The flow's repair leaves clock nets alone, and dont_touch on the clock nets keeps it so. The registers keep
+# their masters by dont_use on every sequential master in window 2, because a resized register has other clock
+# pin shapes and grows into its locked neighbor. dont_touch on the sinks themselves stopped repair_design on a
+# data net that ends at a scan input (RSZ-3006, r09e). The clock nets' dont_touch is cleared again after
+# repair, so that the database carries none.
 set clock_nets {}
 set clock_cells {}
 set clock_sinks {}
@@ -66,8 +68,9 @@ foreach net [$block getNets] {
 }
 set clock_cells [lsort -unique $clock_cells]
 set clock_sinks [lsort -unique $clock_sinks]
+set clock_masters [dict create]
 foreach inst [concat $clock_cells $clock_sinks] {
-  $inst setDoNotTouch 1
+  dict set clock_masters [$inst getName] [[$inst getMaster] getName]
 }
 eco::stamp "clock tree: [llength $clock_cells] cells, [llength $clock_sinks] sinks kept"
 
@@ -126,6 +129,7 @@ if {$window2} {
   log_cmd global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
   set_dont_use [dict keys [kit_replace::read_banned $::env(ECO_BANNED)]]
+  set_dont_use {*DFF* *SDF* *DHL* *DLL* *ICG*}
   repair_design_helper
   log_cmd estimate_parasitics -global_routing
   repair_timing_helper -setup
@@ -146,8 +150,11 @@ log_cmd detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-foreach inst [concat $clock_cells $clock_sinks] {
-  $inst setDoNotTouch 0
+dict for {name master} $clock_masters {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+    error "eco: the clock tree's $name is no longer a $master"
+  }
 }
 foreach net $clock_nets {
   $net setDoNotTouch 0

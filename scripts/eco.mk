@@ -63,7 +63,7 @@ eco-before: $(ECO_WORK)/frozen/6_final.odb $(eco_kit)
 	cat $(ECO_WORK)/before/reports/asap7/hdr_to_sdr/base/6_corner_slack.rpt
 
 eco-signoff: eco
-	signoff run signoff/hdr_to_sdr_eco.toml -j $(SIGNOFF_JOBS) -D eco=$(ECO_WORK)
+	signoff run signoff/hdr_to_sdr_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D eco=$(ECO_WORK)
 
 eco-clean:
 	rm -rf $(ECO_WORK)
