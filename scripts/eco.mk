@@ -1,7 +1,9 @@
 ECO_WORK ?= build/hdr_to_sdr_eco
 ECO_FROZEN ?= $(or $(flow_results),build/hdr_to_sdr/results/asap7/hdr_to_sdr/base)
 ECO_THREADS ?= 4
-ECO_LOCK ?= /var/cache/hdr_to_sdr/drt.lock
+# The ECO session holds this lock while it runs, so that its detailed routing never meets another run's;
+# runs that share a machine give it the same path.
+ECO_LOCK ?= build/drt.lock
 KIT_DIR ?= build/kit_update
 
 eco_results = $(ECO_WORK)/results/asap7/hdr_to_sdr/base
