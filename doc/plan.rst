@@ -516,7 +516,7 @@ Clock trees
 -----------
 
 Clock wires are estimated on M5. The memory clock pins are taken off the net before the trees are built. After
-the tree, each memory gets a ``BUFx4f`` buffer of its own beside its clock pins, driven by the net that drives its
+the tree, each memory gets a ``BUFx12f`` buffer of its own beside its clock pins, driven by the net that drives its
 nearest register leaf, so that a memory is clocked with the registers around it and loads no register leaf. The ``cfg_clk`` tree is shorter than the ``clk`` tree, so its root is delayed by buffers until the mean arrival
 of its registers is within one buffer of that of the ``clk`` registers. Insertion delay and skew are measured over
 the sinks of both clocks together, memories included.
@@ -532,7 +532,16 @@ the specification's 60 ps, because the late kit update adds wire capacitance to 
 Hold is repaired after the tree and after global routing with an 18 ps margin. On r07 the hold slack of the
 endpoints near the margin fell by up to 12 ps from the placement estimate after the tree to sign-off's extracted
 figure at the fast corner, and flat timing at the top reads hold inside a block 4 to 6 ps worse than the block
-alone.
+alone. Input ports lost more, up to 17 ps in r09, because each port budget counts from the register whose
+arrival is nearest the mean, and sign-off picks that register again on the routed tree. The flow therefore
+times the inputs' hold 10 ps earlier than their budget (``FLOW_PORT_HOLD_MARGIN``); sign-off times the budget
+itself.
+
+The final stage extracts the routed block in a session of its own, reads the constraints again on the
+extracted tree without the flow's early input hold, and repairs every endpoint under 5 ps of hold. If it
+inserts a buffer, every net loses its wires and is routed again from its global routing guides, as in the
+route stage: on the routed block a detailed routing of the touched nets alone left hundreds of markers in the
+untouched wiring (303 in r09, 773 in r07e) that later passes did not clear.
 
 Timing
 ------
@@ -561,12 +570,17 @@ have one, the xp75 drive for NAND4 and NOR4, and a function-equal pair for the r
 cells they replace by ``make kit-replace-proof``, and exercised on a copy of the database with injected cells.
 
 The ECO (``make eco``, ``flow/eco.tcl``) runs on the frozen routed database and never reruns an earlier
-stage. It follows the flow's own order after global routing, in two windows of incremental global routing.
-The first replaces and legalizes the banned cells. The second repairs slew and capacitance, setup and hold on
-the scaled layer RC, with the banned list as dont-use and the clock tree's cells and sinks held, and then
-destroys the wires of every net on a new, moved or re-mastered pin. Only those nets keep their global routing
-guides for detailed routing, because the router routes every guided net of a database read in a new session
-again. Fill, the flow's final report on the scaled extraction rules and the GDS follow. The ECO is signed off
+stage. It first extracts the frozen database with the scaled rules, in a session of its own, and times it with
+the constraints read again on that extraction. It then follows the flow's own order after global routing, in
+two windows of incremental global routing. The first replaces and legalizes the banned cells. The second runs
+when a cell was replaced, or when the scaled extraction shows a setup miss or hold under the flow's routed
+margin of 5 ps at a corner. It repairs slew and capacitance, setup and hold on the scaled layer RC, with the
+banned list and every sequential master as dont-use and the clock nets held, and then destroys the wires of
+every net on a new, moved or re-mastered pin. The second window is not run on the estimate alone, because on
+r07 the global-routing estimate with the scaled layer RC read setup 20 ps worse at the slow corner than the
+scaled extraction did (-13.0 against +6.7 ps). When a net was touched, every net is routed again from its
+guides, for the reason given under Clock trees for the routed hold repair; when none was, detailed routing is
+skipped. Fill, the flow's final report on the scaled extraction rules and the GDS follow. The ECO is signed off
 as ``hdr_to_sdr_eco`` with the same limits and a ``[frozen]`` table, and its own checks read the scaled
 extraction too.
 
