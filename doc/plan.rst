@@ -573,8 +573,9 @@ The ECO (``make eco``, ``flow/eco.tcl``) runs on the frozen routed database and 
 stage. It first extracts the frozen database with the scaled rules, in a session of its own, and times it with
 the constraints read again on that extraction. It then follows the flow's own order after global routing, in
 two windows of incremental global routing. The first replaces and legalizes the banned cells. The second runs
-when a cell was replaced, or when the scaled extraction shows a setup miss or hold under the flow's routed
-margin of 5 ps at a corner. It repairs slew and capacitance, setup and hold on the scaled layer RC, with the
+when a cell was replaced, or when the scaled extraction shows a setup or hold miss at a corner. It does not
+restore the frozen design's own 5 ps of hold, because any repair costs a detailed routing of the whole block
+(75 minutes at 8 threads for r10's route stage). It repairs slew and capacitance, setup and hold on the scaled layer RC, with the
 banned list and every sequential master as dont-use and the clock nets held, and then destroys the wires of
 every net on a new, moved or re-mastered pin. The second window is not run on the estimate alone, because on
 r07 the global-routing estimate with the scaled layer RC read setup 20 ps worse at the slow corner than the

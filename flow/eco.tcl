@@ -93,15 +93,16 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 kit_replace::legalize $replaced
 log_cmd global_route -end_incremental -congestion_report_file $reports/congestion_eco_replace.rpt
 
-# Window 2 runs when a cell was replaced, or when the extraction shows a setup miss or hold under the flow's
-# routed margin at a corner. On r07 the global-routing estimate with the scaled layer RC read setup 20 ps
+# Window 2 runs when a cell was replaced, or when the extraction shows a setup or hold miss under the ECO's
+# margins at a corner. Any repair costs a detailed routing of the whole block (75 minutes at 8 threads in r10),
+# so the ECO repairs what the updated kit breaks, not the frozen design's own margin. On r07 the global-routing estimate with the scaled layer RC read setup 20 ps
 # worse at the slow corner than the scaled extraction did (-13.0 against +6.7 ps), and a repair on the
 # estimate alone would reroute the block for a miss that the extraction does not show.
 set replaced_count [expr {[llength [dict get $replaced remastered]] + [llength [dict get $replaced created]] \
   + [llength [dict get $replaced removed]]}]
 set misses {}
 foreach corner $::env(CORNERS) {
-  foreach {delay limit} [list max 0 min $::env(ROUTE_HOLD_MARGIN)] {
+  foreach {delay limit} [list max $::env(ECO_SETUP_MARGIN) min $::env(ECO_HOLD_MARGIN)] {
     set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
       error "eco: no $delay path at $corner"

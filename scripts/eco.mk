@@ -1,6 +1,8 @@
 ECO_WORK ?= build/hdr_to_sdr_eco
 ECO_FROZEN ?= $(or $(flow_results),build/hdr_to_sdr/results/asap7/hdr_to_sdr/base)
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
 # The ECO session holds this lock while it runs, so that its detailed routing never meets another run's;
 # runs that share a machine give it the same path.
 ECO_LOCK ?= build/drt.lock
@@ -38,7 +40,7 @@ $(eco_results)/6_1_fill.odb: $(ECO_WORK)/frozen/6_final.odb $(eco_objects)/vars.
 	mkdir -p $(eco_results) $(eco_logs) $(eco_reports)
 	FLOW_HOME=$(FLOW_HOME) ECO_VARS=$(eco_objects)/vars.tcl ECO_START=$(ECO_WORK)/frozen/6_final.odb \
 	  ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_RCX_RULES=$(KIT_DIR)/rcx_patterns_scaled.rules \
-	  ECO_THREADS=$(ECO_THREADS) ECO_BANNED=$(KIT_DIR)/banned_masters.txt \
+	  ECO_THREADS=$(ECO_THREADS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_BANNED=$(KIT_DIR)/banned_masters.txt \
 	  ECO_SET_RC=$(KIT_DIR)/setRC_scaled.tcl ECO_RESULTS=$(eco_results) ECO_REPORTS=$(eco_reports) \
 	  flock $(ECO_LOCK) openroad -no_init -exit -threads $(ECO_THREADS) flow/eco.tcl > $(eco_logs)/5_eco.log 2>&1 \
 	  || { tail -30 $(eco_logs)/5_eco.log; exit 1; }

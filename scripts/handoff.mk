@@ -78,7 +78,7 @@ define handoff_timing
   HANDOFF_LIBERTY="$(call handoff_liberty,$(call handoff_field,$(1),2))" HANDOFF_SDC=constraints/$(2).sdc \
   HANDOFF_WRITE_SDC=$(handoff_out)/sdc/$(handoff_design)_$(2)_$(call handoff_field,$(1),1).resolved.sdc \
   $(if $(LEVEL_SIGNOFF)$(filter-out typical:func,$(call handoff_field,$(1),1):$(2)),,HANDOFF_IR=1 \
-  HANDOFF_VOLTAGE=$(call handoff_field,$(1),3) HANDOFF_PRE_FINAL_REPORT=flow/pre_final_report.tcl) \
+  HANDOFF_VOLTAGE=$(call handoff_field,$(1),3) HANDOFF_LAYER_RC=flow/layer_rc.tcl) \
   $(handoff_openroad) scripts/handoff/timing.tcl,timing_$(2)_$(call handoff_field,$(1),1))
 endef
 

@@ -83,7 +83,7 @@ if {[info exists ::env(HANDOFF_WRITE_SDC)]} {
 
 # static drop at this corner's supply, with the timer's default activity
 if {[info exists ::env(HANDOFF_IR)]} {
-  source $::env(HANDOFF_PRE_FINAL_REPORT)
+  source $::env(HANDOFF_LAYER_RC)
   foreach net {VDD VSS} {
     set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $::env(HANDOFF_VOLTAGE) : 0}]
     analyze_power_grid -net $net -error_file $output/reports/ir_$net.errors.rpt
