@@ -113,6 +113,15 @@ foreach corner $::env(CORNERS) {
     }
   }
 }
+sta::redirect_file_begin $reports/eco_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1
+sta::redirect_file_end
+set handle [open $reports/eco_electrical.rpt]
+set electrical [regexp -all -line {\(VIOLATED\)\s*$} [read $handle]]
+close $handle
+if {$electrical > 0} {
+  lappend misses "$electrical slew or capacitance misses"
+}
 set window2 [expr {$replaced_count > 0 || [llength $misses] > 0}]
 if {$window2} {
   eco::stamp "window 2 runs: $replaced_count cells replaced; [join $misses {; }]"

@@ -10,36 +10,92 @@ set margin $::env(ROUTE_HOLD_MARGIN)
 
 # Extraction runs in a session of its own. After extract_parasitics in this session the router found
 # 730,945 markers on ten nets (r09), so this session's wires are left as they were read.
-set scratch $::env(RESULTS_DIR)/6_1_repair
-set spef $scratch.spef
-write_db $scratch.odb
-set handle [open $scratch.tcl w]
-puts $handle "read_db $scratch.odb"
-puts $handle "define_process_corner -ext_model_index 0 X"
-puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-puts $handle "write_spef $spef"
-close $handle
-exec openroad -no_init -exit -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] $scratch.tcl > $scratch.log 2>@1
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
 # The constraints are read again on the extracted tree, without the flow's early input hold, so that each
 # port budget counts from the register that sign-off picks. The written constraints keep the register of the
 # tree stage, whose arrival was 4.6 ps off sign-off's at the fast corner (r09, scan_in[13]).
-unset -nocomplain ::env(FLOW_PORT_HOLD_MARGIN)
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
+proc route_repair_extract {scratch} {
+  write_db $scratch.odb
+  set handle [open $scratch.tcl w]
+  puts $handle "read_db $scratch.odb"
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $handle "write_spef $scratch.spef"
+  close $handle
+  exec openroad -no_init -exit -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] \
+    $scratch.tcl > $scratch.log 2>@1
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $scratch.spef
+  }
+  unset -nocomplain ::env(FLOW_PORT_HOLD_MARGIN)
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+set scratch $::env(RESULTS_DIR)/6_1_repair
+route_repair_extract $scratch
 eco::report_slack "routed"
+
+# slew and capacitance misses
+proc route_repair_misses {path} {
+  sta::redirect_file_begin $path
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+  sta::redirect_file_end
+  set handle [open $path]
+  set pins {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+
+# The driver of each miss takes the SLVT flavor of its master, which has the same footprint and pins, so that
+# no wire changes. In r10 a scan hop of 80 um behind an SDFHx1 reached 327 ps of slew at the slow corner
+# against 320, and only a reroute of the whole block could have taken a buffer.
+proc route_repair_mend {block report} {
+  foreach name [route_repair_misses $report] {
+    set cut [string last / $name]
+    # the timer prints brackets that the database keeps escaped
+    set inst_name [string range $name 0 [expr {$cut - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set output [[[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet] getFirstOutput]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set driver [$output getInst]
+    set master [[$driver getMaster] getName]
+    set faster [[ord::get_db] findMaster [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL]]
+    if {$faster ne "NULL" && [$faster getName] ne $master} {
+      $driver swapMaster $faster
+      eco::stamp "[$driver getName] from $master to [$faster getName] for $name"
+    }
+  }
+  set misses [route_repair_misses $report]
+  if {[llength $misses]} {
+    eco::stamp "slew or capacitance misses left at [join $misses]"
+  }
+  return $misses
+}
+
+set misses [route_repair_mend $block $reports/route_repair_electrical.rpt]
 
 set worst_hold 1e9
 foreach corner $::env(CORNERS) {
   set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -sort_by_slack]
   set worst_hold [expr {min($worst_hold, [get_property [lindex $paths 0] slack])}]
 }
-if {$worst_hold >= $margin} {
+if {$worst_hold >= $margin && [llength $misses] == 0} {
   eco::stamp [format "worst hold slack %.1f ps, no repair under the %s ps margin" $worst_hold $margin]
-  file delete $spef $scratch.odb $scratch.tcl
+  file delete $scratch.spef $scratch.odb $scratch.tcl
   return
 }
 
@@ -52,6 +108,9 @@ set placement_start [eco::placement]
 set connections_start [eco::connections]
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+if {[llength $misses]} {
+  repair_design -verbose
+}
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 
 # The clock tree's cells and sinks stay in place. With every other cell locked too the legalizer left the
@@ -92,7 +151,13 @@ set access_nets $reports/route_repair_access_nets.txt
 set ::eco::route_all 1
 source $::env(ECO_ROUTE_TCL)
 
+# The new wiring is extracted once more. Its slew and capacitance misses are mended as above, and hold is
+# reported only, since another repair would route the block a third time.
+route_repair_extract $scratch
+eco::report_slack "rerouted"
+route_repair_mend $block $reports/route_repair_electrical_rerouted.rpt
+
 filler_placement $::env(ROUTE_REPAIR_FILL_CELLS)
 check_placement
 global_connect
-file delete $spef $scratch.odb $scratch.tcl
+file delete $scratch.spef $scratch.odb $scratch.tcl
