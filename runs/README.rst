@@ -118,3 +118,24 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      - 0 router markers; sign-off drc passed
      - cell area 10,899 um2; SLVT 1.54%
      - ``r09_clean_signoff.rst``
+   * - r09e, r09e0
+     - 435f303, 6b656dd and c1f69ed (ECO on r09's 6_final.odb)
+     - r09e: detailed routing (stopped at its start); r09e0: GDS and the ECO level's sign-off (SIGNOFF FAIL on
+       record only)
+     - +12.0 (updated kit's extraction, SS); -12.7 to +0.5 on the estimate in r09e's repair
+     -
+     - +2.2 at the fast corner on the updated kit's extraction; +3.7 (sign-off, r09e0)
+     -
+     - r09e0: sign-off drc passed, no net rerouted
+     - r09e: 13 cells added, 15 re-mastered, 126 nets touched
+     - ``r09e_eco_trials.rst``
+   * - r10
+     - 435f303, 6b656dd to 6940e67 (clean clone)
+     - GDS and sign-off (SIGNOFF FAIL on electrical; stopped in its rtl group)
+     - +19.2 (hand-off timing, SS); +22.8 in the flow's report
+     - 0
+     - +3.7 at the fast corner (hand-off timing and the flow's report); 7,354 hold buffers
+     - 0
+     - 0 router markers, twice; sign-off drc passed
+     - one scan input at 327 ps of slew against 320 at SS
+     - ``r10_clean_signoff.rst``
