@@ -6,15 +6,15 @@ Integration manual
 ``clk`` by the SoC), two synchronous resets and one supply pair. Its ports and registers are specified in the
 interface manual, and its floorplan and clocking in the specification.
 
-The figures below are of run r07, the current database (see `Current database`_), and each table names its run.
+The figures below are of run r11, the current database (see `Current database`_), and each table names its run.
 ``make handoff`` writes the figures of the views and of their timing into ``build/handoff/LEVEL/reports/``, one
-report per topic. The tables are copied from those reports, and power and the mean clock arrival from sign-off's
-report of the same database.
+report per topic. The tables are copied from those reports, and power, IR drop and the mean clock arrival from
+sign-off's report of the same database.
 
 Outline and placement
 ---------------------
 
-.. list-table:: Outline (r07)
+.. list-table:: Outline (r11)
    :header-rows: 1
 
    * - Item
@@ -47,7 +47,7 @@ and the AXI4-Lite port are on the north edge, and both clocks, the core reset an
 The memories are placed as below, in the block's coordinates, each with its pin edge facing its logic. They
 are given for the SoC's power and thermal planning only, since the abstract already blocks the whole outline.
 
-.. list-table:: Memory placement (r07, um)
+.. list-table:: Memory placement (r11, um)
    :header-rows: 1
 
    * - Instance
@@ -103,7 +103,7 @@ The pin order is fixed by ``flow/pin_order.cfg`` and frozen with the RTL. Along 
 position is the pin's x, along the west and east edges its y, both at the pin's centre in the block's
 coordinates. A bus runs from bit 0 at the first position to its highest bit at the last.
 
-.. list-table:: Pins by edge (r07)
+.. list-table:: Pins by edge (r11)
    :header-rows: 1
 
    * - Edge
@@ -167,7 +167,7 @@ Supplies
 8 um for each net. Each strap ends flush with the north and south edges, so the SoC connects to it from the
 Pad layer through V9, or by an M9 strap of the same net that continues it across the edge.
 
-.. list-table:: Supply straps on M9, in the block's coordinates (r07)
+.. list-table:: Supply straps on M9, in the block's coordinates (r11)
    :header-rows: 1
 
    * - Net
@@ -195,25 +195,25 @@ sustained workload, which runs ``clk`` at 1.0 ns and ``cfg_clk`` at 2.0 ns. Glit
 memories have only a typical view, and their power is what that view and the specification's assumed macro power
 give, so their share, the total and the IR drop below are estimates.
 
-.. list-table:: Power of one copy (r07, estimate)
+.. list-table:: Power of one copy (r11, estimate)
    :header-rows: 1
 
    * - Part
      - mW
    * - total
-     - 76.2
+     - 75.9
    * - clock tree
-     - 14.6
+     - 14.7
    * - registers
-     - 9.1
+     - 9.2
    * - logic
-     - 6.5
+     - 6.1
    * - memories (estimate)
      - 45.9
    * - of the total, leakage
      - 1.2
 
-Two copies draw 152.4 mW, about 218 mA at 0.70 V.
+Two copies draw 151.9 mW, about 217 mA at 0.70 V.
 
 IR drop
 ~~~~~~~
@@ -223,18 +223,18 @@ the typical corner and with the power above. The specification's limit is 2% on 
 drop up to the pins of each copy adds to these figures, so the SoC must hold that drop within its total
 allowance less the block's share.
 
-.. list-table:: Static IR drop of one copy (r07, estimate)
+.. list-table:: Static IR drop of one copy (r11, estimate)
    :header-rows: 1
 
    * - Net
      - Drop
      - Worst at
    * - ``VDD``
-     - 1.87%, 13.1 mV
-     - 207.3, 83.4 um, a clock buffer of the grain unit
+     - 1.18%, 8.3 mV
+     - 105.6, 18.0 um, in the histogram memory ``u_hist_bank[0].u_sram.u_macro``
    * - ``VSS``
-     - 1.20%, 8.4 mV
-     - 202.3, 40.5 um, a clock buffer of the BT.709 encoder
+     - 1.60%, 11.2 mV
+     - 111.5, 32.9 um, the ``BUFx12f`` that drives that memory's two clock pins
 
 Clocks
 ------
@@ -250,7 +250,7 @@ Their slack is the room for a difference between the arrival at the ``cfg_clk`` 
 A late ``cfg_clk`` uses up the hold slack from ``clk`` to ``cfg_clk`` and the setup slack from ``cfg_clk`` to
 ``clk``. An early one uses up the other two.
 
-.. list-table:: Paths between the clocks, functional mode, both pins in phase (r07, ps)
+.. list-table:: Paths between the clocks, functional mode, both pins in phase (r11, ps)
    :header-rows: 1
 
    * - Corner
@@ -259,22 +259,22 @@ A late ``cfg_clk`` uses up the hold slack from ``clk`` to ``cfg_clk`` and the se
      - ``cfg_clk`` to ``clk``, setup
      - ``cfg_clk`` to ``clk``, hold
    * - slow
-     - 444.4
-     - 67.9
-     - 541.6
-     - 59.7
+     - 460.5
+     - 55.6
+     - 529.2
+     - 56.0
    * - typical
-     - 584.7
-     - 46.5
-     - 666.3
-     - 34.5
+     - 596.4
+     - 37.8
+     - 655.9
+     - 33.4
    * - fast
-     - 661.2
-     - 35.5
-     - 734.2
-     - 17.1
+     - 671.2
+     - 28.8
+     - 725.0
+     - 16.9
 
-So ``cfg_clk`` may arrive at most 35 ps after ``clk`` and at most 17 ps before it at every corner (r07), both
+So ``cfg_clk`` may arrive at most 28 ps after ``clk`` and at most 16 ps before it at every corner (r11), both
 bounds set at the fast corner. The shift mode leaves more room. The SoC should aim for zero.
 
 Insertion delay
@@ -286,7 +286,7 @@ reaches the clock pin of each copy earlier than those registers by the block's i
 table below. The Liberty views carry the insertion delay from the pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, whose figures ``write_timing_model`` takes over all the clock's sinks.
 
-.. list-table:: Insertion delay from the clock pins (r07, ps)
+.. list-table:: Insertion delay from the clock pins (r11, ps)
    :header-rows: 1
 
    * - Corner
@@ -297,47 +297,47 @@ table below. The Liberty views carry the insertion delay from the pin as ``min_c
      - Port registers, latest
    * - slow
      - ``clk``
-     - 198.7 to 266.0
-     - 198.8
-     - 232.1
-     - 267.7
+     - 198.4 to 258.8
+     - 189.8
+     - 231.5
+     - 268.4
    * - slow
      - ``cfg_clk``
-     - 208.4 to 246.9
-     - 198.0
-     - 234.2
-     - 259.3
+     - 209.7 to 248.8
+     - 199.2
+     - 235.4
+     - 261.2
    * - typical
      - ``clk``
-     - 159.5 to 219.6
-     - 160.4
-     - 186.8
-     - 216.5
+     - 159.0 to 213.2
+     - 152.5
+     - 186.2
+     - 220.4
    * - typical
      - ``cfg_clk``
-     - 162.9 to 192.8
-     - 154.8
-     - 182.9
-     - 202.5
+     - 163.8 to 194.1
+     - 155.6
+     - 183.8
+     - 203.8
    * - fast
      - ``clk``
-     - 139.1 to 197.3
-     - 139.9
-     - 163.9
-     - 192.8
-   * - fast
-     - ``cfg_clk``
-     - 140.2 to 165.1
+     - 138.6 to 191.4
      - 133.2
-     - 156.5
-     - 173.4
+     - 163.3
+     - 197.5
+   * - fast
+     - ``cfg_clk``
+     - 141.1 to 166.3
+     - 134.0
+     - 157.3
+     - 174.6
 
 The port registers are the 356 ``clk`` registers and 1,284 ``cfg_clk`` registers on a path from an input or to an
 output. Their arrivals above are measured from an ideal edge at the pin, as in the views. Sign-off drives the
-clock pins with a ``BUFx8_ASAP7_75t_L``, and with that driver the mean arrival over all registers of each clock
-is as below. The SoC's own driver takes the place of that buffer.
+clock pins with a ``BUFx8_ASAP7_75t_L``, and with that driver the mean arrival at the port registers of each
+clock is as below. The SoC's own driver takes the place of that buffer.
 
-.. list-table:: Mean clock arrival over all registers, with sign-off's driver (r07, ps)
+.. list-table:: Mean clock arrival at the port registers, with sign-off's driver (r11, ps)
    :header-rows: 1
 
    * - Clock
@@ -346,12 +346,12 @@ is as below. The SoC's own driver takes the place of that buffer.
      - fast
    * - ``clk``
      - 241.3
-     - 191.6
-     - 166.7
+     - 191.5
+     - 166.6
    * - ``cfg_clk``
-     - 237.5
-     - 185.2
-     - 158.2
+     - 238.7
+     - 186.1
+     - 159.0
 
 Resets
 ------
@@ -436,7 +436,7 @@ Views and corners
 level is built, those of its database into ``build/handoff/hdr_to_sdr_eco/``. ``HANDOFF_SIGNOFF`` (and
 ``ECO_SIGNOFF``) name the folder of a sign-off run of that database, whose IR drop report is copied. Without one
 the drop is analyzed in the hand-off's typical session with the timer's default activity, which overstates the
-power several times over (338 mW against sign-off's 76.2 mW for r07). ``ECO_ODB`` names another ECO database.
+power several times over (313 mW against sign-off's 75.9 mW for r11). ``ECO_ODB`` names another ECO database.
 
 .. list-table:: Views of one level
    :header-rows: 1
@@ -518,18 +518,21 @@ Current database
      - Database
      - Status
    * - ``hdr_to_sdr`` (frozen)
-     - ``6_final.odb`` of run r07, SHA-256 beginning ``504d0e7d``
-     - not signed off. One clock pin has 60.6 ps of slew at the typical corner against 60 ps, and every other
-       sign-off group passes.
+     - ``6_final.odb`` of run r11, SHA-256 beginning ``3c11117c``
+     - signed off (verdict PASS)
    * - ``hdr_to_sdr_eco``
-     - not built at r07
-     -
+     - not built on r11 yet
+     - see `ECO level`_
+
+Run r11 ran the final stage of r10's build again, after that stage was made to swap the driver of each slew or
+capacitance miss to its SLVT flavor. Its floorplan, placement and clock tree are therefore those of r10. The
+outline, memories, pins and straps above were read from r11's database.
 
 The hand-off's own timing sessions read the SPEF that they extract and the committed SDC of each mode, one
 corner at a time. Their functional slacks equal sign-off's at every corner. Their shift slacks differ from
-sign-off's (6,021 ps of setup and 38.6 ps of hold at the slow corner), and sign-off's figures stand.
+sign-off's (6,019 ps of setup and 20.6 ps of hold at the slow corner), and sign-off's figures stand.
 
-.. list-table:: Worst slack in the hand-off's timing sessions (r07, ps)
+.. list-table:: Worst slack in the hand-off's timing sessions (r11, ps)
    :header-rows: 1
 
    * - Corner
@@ -538,19 +541,27 @@ sign-off's (6,021 ps of setup and 38.6 ps of hold at the slow corner), and sign-
      - Shift setup
      - Shift hold
    * - slow
-     - 19.1
-     - 38.6
-     - 6,099.1
-     - 46.0
+     - 19.2
+     - 20.6
+     - 6,093.9
+     - 44.1
    * - typical
-     - 141.1
-     - 25.7
-     - 6,344.1
-     - 32.3
+     - 149.9
+     - 16.6
+     - 6,341.7
+     - 26.9
    * - fast
-     - 198.9
-     - 12.0
-     - 6,480.2
-     - 16.4
+     - 205.0
+     - 3.7
+     - 6,478.2
+     - 8.4
 
-The Vt mix of r07 is 1.18% (1,026 of 86,766) of the standard cells in SLVT, against the specification's limit of 35%.
+The Vt mix of r11 is 1.29% (1,013 of 78,457) of the standard cells in SLVT, against the specification's limit of
+35%.
+
+ECO level
+~~~~~~~~~
+
+The ECO level's database will be described here once its run exists. Its figures are still to come: the
+database and its checksum, the sign-off verdict, the hand-off's slacks, paths between the clocks and insertion
+delay on the kit update's scaled extraction, power and IR drop, the Vt mix, and the banned-cell and macro checks.
