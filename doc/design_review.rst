@@ -134,7 +134,7 @@ These cases were found by reading the closure and the late kit update against th
      - serious
      - Each memory has a clock buffer of its own instead of loading a register leaf, and the own clock script
        holds every clock pin to 54 ps at TT on the frozen database.
-     - ``make signoff`` from a clean checkout (r08); ``make headroom`` on the scaled rules; the ECO's sign-off
+     - ``make signoff`` (r11: 37.2 ps at TT over every clock pin); ``make headroom`` on the scaled rules; the ECO's sign-off
        and own clock script
    * - Repair that runs after incremental global routing has ended leaves a hold buffer on locked cells without a
        global route for its two nets, and an upsized cell overlapping its locked neighbour.

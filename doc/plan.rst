@@ -563,8 +563,9 @@ the SLVT flip-flops, scan flops, latches and clock gates, and wire capacitance r
 6% on M4 to M7. ``scripts/kit_update.py`` writes the banned list (147 masters), the scaled layer RC and a scaled
 copy of the extraction rules under ``build/kit_update`` from the kit's own files on every build.
 
-The frozen design holds no banned cell. The flow keeps every ``xp`` drive out of synthesis and repair, and no
-sequential cell or clock gate is SLVT, so the update reaches the block through its wires alone. The
+The flow keeps every ``xp`` drive out of synthesis and repair, and no sequential cell or clock gate is SLVT,
+so the update reaches the block mainly through its wires. The exception is the final stage's slew mend, which
+can make a driver SLVT on the routed block (one scan flop in r11). The
 replacements of ``flow/kit_replace.tcl`` (a swap to the smallest allowed drive for the twelve functions that
 have one, the xp75 drive for NAND4 and NOR4, and a function-equal pair for the rest) are proven equal to the
 cells they replace by ``make kit-replace-proof``, and exercised on a copy of the database with injected cells.
@@ -586,7 +587,11 @@ as ``hdr_to_sdr_eco`` with the same limits and a ``[frozen]`` table, and its own
 extraction too.
 
 Timed on the scaled extraction, r07's routed database lost 12.4 ps of setup at the slow corner (19.1 to
-6.7 ps) and gained hold, and its clock-pin slew rose by 0.2 ps at the typical corner (``make headroom``).
+6.7 ps) and gained hold, and its clock-pin slew rose by 0.2 ps at the typical corner (``make headroom``). The
+signed-off database of r11 lost 14.2 ps (19.2 to 5.0 ps at the slow corner, the ECO's own extraction), and its
+fast-corner hold rose from 3.7 to 6.2 ps. Its one banned cell is the SLVT scan flop that the final stage's slew
+mend put in, and on its LVT master that flop's net has seven slew misses, so the ECO of r11 must repair and
+route the block again. It has not yet been completed.
 
 RTL freeze
 ----------

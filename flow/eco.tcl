@@ -68,10 +68,6 @@ foreach net [$block getNets] {
 }
 set clock_cells [lsort -unique $clock_cells]
 set clock_sinks [lsort -unique $clock_sinks]
-set clock_masters [dict create]
-foreach inst [concat $clock_cells $clock_sinks] {
-  dict set clock_masters [$inst getName] [[$inst getMaster] getName]
-}
 eco::stamp "clock tree: [llength $clock_cells] cells, [llength $clock_sinks] sinks kept"
 
 # window 1: replacement of the banned cells
@@ -98,6 +94,12 @@ log_cmd global_route -end_incremental -congestion_report_file $reports/congestio
 # so the ECO repairs what the updated kit breaks, not the frozen design's own margin. On r07 the global-routing estimate with the scaled layer RC read setup 20 ps
 # worse at the slow corner than the scaled extraction did (-13.0 against +6.7 ps), and a repair on the
 # estimate alone would reroute the block for a miss that the extraction does not show.
+# masters of the tree's cells and sinks after replacement, which repair must keep
+set clock_masters [dict create]
+foreach inst [concat $clock_cells $clock_sinks] {
+  dict set clock_masters [$inst getName] [[$inst getMaster] getName]
+}
+
 set replaced_count [expr {[llength [dict get $replaced remastered]] + [llength [dict get $replaced created]] \
   + [llength [dict get $replaced removed]]}]
 set misses {}

@@ -139,3 +139,13 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      - 0 router markers, twice; sign-off drc passed
      - one scan input at 327 ps of slew against 320 at SS
      - ``r10_clean_signoff.rst``
+   * - r11
+     - 435f303, r10's stages to routing, final stage at 3f03c9f (same clone)
+     - GDS and sign-off (SIGNOFF PASS); the ECO stopped in window 2
+     - +19.2 (sign-off, SS); +19.2 in the flow's report
+     - 0
+     - +3.7 (sign-off, FF); 7,354 hold buffers
+     - 0
+     - 0 router markers; sign-off drc passed
+     - cell area 10,873 um2; SLVT 1.29%; 75.9 mW
+     - ``r11_final_stage.rst``
