@@ -29,8 +29,10 @@ was patched by hand. A confirmation run in a fresh clone at the present commit h
 
 The kit-update ECO level `hdr_to_sdr_eco` is not signed off, and release 1.0 has not been made. On r11's
 database the ECO found setup +5.0 ps at the slow corner on the updated kit's extraction, one banned cell (the
-SLVT scan flop that the final stage put in, see below) and seven slew misses on its net, so it repaired and
-began to route the whole block again. That routing was stopped unfinished at the end of the session.
+SLVT scan flop that the final stage put in, see below) and seven slew misses on its net, so it repaired. It
+then stopped on its own check of the clock tree's masters, which compared them with those from before the
+replacement. The check is corrected, and the ECO, which will route the whole block again, has not been run
+since.
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
