@@ -75,6 +75,11 @@ export CLOCK_BALANCE_WINDOW = 55
 # A BUFx4f drove each memory's two clock pins at 71.3 ps of slew at the typical corner, 34 ps after the
 # leaves, and the balancing then delayed 196 register pins to it (r09).
 export MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+# Slew and capacitance are repaired to 85% and 90% of the Liberty limits before routing. In r10 a scan hop of
+# 80 um reached 327 ps of slew at the slow corner on the extracted block against 320, and the update adds up
+# to 10% of wire capacitance, which the ECO can only repair by routing the block again.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
 export SCAN_ORDER_TCL = $(flow_dir)/scan_order.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
@@ -87,13 +92,16 @@ export SETUP_SLACK_MARGIN = 0
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(flow_dir)/pre_final_report.tcl
-# Hold is repaired once more on the extracted database, to 5 ps, which flat timing at the top takes from a
-# block (4 to 6 ps). The final stage does not get the route stage's filler list and layers, so they are passed
-# on here.
+# Hold is repaired once more on the extracted database where an endpoint is under 2 ps. The flow's extraction
+# equals sign-off's at every corner (r11: setup +19.2 ps slow, hold +3.7 ps fast, the same in both), and each
+# repair costs a routing of the whole block (69 to 75 minutes at 8 threads). Flat timing at the top reads hold
+# inside a block 4 to 6 ps worse than the block alone, so the block does not hold that margin by itself: the
+# integration manual gives its hold slack. The final stage does not get the route stage's filler list and
+# layers, so they are passed on here.
 export ROUTE_REPAIR_TCL = $(flow_dir)/route_repair.tcl
 export ECO_RECORD_TCL = $(flow_dir)/eco/record.tcl
 export ECO_ROUTE_TCL = $(flow_dir)/eco/route.tcl
-export ROUTE_HOLD_MARGIN = 5
+export ROUTE_HOLD_MARGIN = 2
 export ROUTE_REPAIR_FILL_CELLS = $(FILL_CELLS)
 export ROUTE_REPAIR_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export ROUTE_REPAIR_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)

@@ -73,6 +73,18 @@ proc route_repair_mend {block report} {
     }
     set driver [$output getInst]
     set master [[$driver getMaster] getName]
+    # The flow bars SLVT registers, latches and clock gates, and the kit update bans them: such a driver keeps
+    # its master, and its miss goes to the repair below. In r11 this swap gave the ECO a banned scan flop.
+    set register 0
+    foreach pattern {*DFF* *SDF* *DHL* *DLL* *ICG*} {
+      if {[string match $pattern $master]} {
+        set register 1
+      }
+    }
+    if {$register} {
+      eco::stamp "[$driver getName] ($master) is a register or clock gate and keeps its master for $name"
+      continue
+    }
     set faster [[ord::get_db] findMaster [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL]]
     if {$faster ne "NULL" && [$faster getName] ne $master} {
       $driver swapMaster $faster
