@@ -529,6 +529,11 @@ sink more than 55 ps before the latest one gets ``BUFx4f`` delay buffers ahead o
 driver when the whole leaf is early. Every clock pin is held to 54 ps of slew at the typical corner, against
 the specification's 60 ps, because the late kit update adds wire capacitance to a tree that its ECO keeps.
 
+Slew and capacitance are repaired before routing to 85% and 90% of the Liberty limits (``SLEW_MARGIN``,
+``CAP_MARGIN``). In r10 a scan hop of 80 um behind an ``SDFHx1`` reached 327 ps of slew at the slow corner on
+the extracted block against 320 ps, and the kit update adds up to 10% of wire capacitance that only a routing
+of the whole block could repair.
+
 Hold is repaired after the tree and after global routing with an 18 ps margin. On r07 the hold slack of the
 endpoints near the margin fell by up to 12 ps from the placement estimate after the tree to sign-off's extracted
 figure at the fast corner, and flat timing at the top reads hold inside a block 4 to 6 ps worse than the block
@@ -538,7 +543,13 @@ times the inputs' hold 10 ps earlier than their budget (``FLOW_PORT_HOLD_MARGIN`
 itself.
 
 The final stage extracts the routed block in a session of its own, reads the constraints again on the
-extracted tree without the flow's early input hold, and repairs every endpoint under 5 ps of hold. If it
+extracted tree without the flow's early input hold, and repairs every endpoint under 2 ps of hold. The flow's
+extraction gave the same worst slack as sign-off's at every corner on r11 (setup +19.2 ps slow, hold +3.7 ps
+fast), so 2 ps keeps sign-off's hold at 2 ps or more. Flat timing at the top reads hold inside a block 4 to
+6 ps worse than the block alone; the block holds that margin only where its routing gives it, and the
+integration manual gives the hold slack at the boundary. A slew or capacitance miss on the routed block is
+mended first by the SLVT flavor of its driver, which has the same footprint and pins, unless the driver is a
+register or a clock gate, whose SLVT masters the flow bars and the kit update bans. If the repair
 inserts a buffer, every net loses its wires and is routed again from its global routing guides, as in the
 route stage: on the routed block a detailed routing of the touched nets alone left hundreds of markers in the
 untouched wiring (303 in r09, 773 in r07e) that later passes did not clear.
@@ -564,8 +575,8 @@ the SLVT flip-flops, scan flops, latches and clock gates, and wire capacitance r
 copy of the extraction rules under ``build/kit_update`` from the kit's own files on every build.
 
 The flow keeps every ``xp`` drive out of synthesis and repair, and no sequential cell or clock gate is SLVT,
-so the update reaches the block mainly through its wires. The exception is the final stage's slew mend, which
-can make a driver SLVT on the routed block (one scan flop in r11). The
+so the update reaches the block mainly through its wires. In r11 the final stage's slew mend made one scan
+flop SLVT; since r12 the mend leaves registers and clock gates to the repair. The
 replacements of ``flow/kit_replace.tcl`` (a swap to the smallest allowed drive for the twelve functions that
 have one, the xp75 drive for NAND4 and NOR4, and a function-equal pair for the rest) are proven equal to the
 cells they replace by ``make kit-replace-proof``, and exercised on a copy of the database with injected cells.
@@ -574,9 +585,9 @@ The ECO (``make eco``, ``flow/eco.tcl``) runs on the frozen routed database and 
 stage. It first extracts the frozen database with the scaled rules, in a session of its own, and times it with
 the constraints read again on that extraction. It then follows the flow's own order after global routing, in
 two windows of incremental global routing. The first replaces and legalizes the banned cells. The second runs
-when a cell was replaced, or when the scaled extraction shows a setup or hold miss at a corner. It does not
-restore the frozen design's own 5 ps of hold, because any repair costs a detailed routing of the whole block
-(75 minutes at 8 threads for r10's route stage). It repairs slew and capacitance, setup and hold on the scaled layer RC, with the
+when a cell was replaced, or when the scaled extraction shows a setup or hold miss at a corner. It repairs to
+zero slack, not to the frozen design's own margins, because any repair costs a detailed routing of the whole
+block (75 minutes at 8 threads for r10's route stage). It repairs slew and capacitance, setup and hold on the scaled layer RC, with the
 banned list and every sequential master as dont-use and the clock nets held, and then destroys the wires of
 every net on a new, moved or re-mastered pin. The second window is not run on the estimate alone, because on
 r07 the global-routing estimate with the scaled layer RC read setup 20 ps worse at the slow corner than the

@@ -149,3 +149,13 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      - 0 router markers; sign-off drc passed
      - cell area 10,873 um2; SLVT 1.29%; 75.9 mW
      - ``r11_final_stage.rst``
+   * - r11e
+     - 435f303, ECO at 002ec3d on r11's 6_final.odb (same clone)
+     - GDS and the ECO level's sign-off (SIGNOFF PASS); banned-cell script FAIL
+     - +16.0 (sign-off, SS); +5.0 on the frozen database with the updated kit's extraction
+     - 0
+     - +6.8 (sign-off, FF)
+     -
+     - 0 router markers after routing all 78,947 nets from their guides; sign-off drc passed
+     - 19 cells added, 16 resized, 1 re-mastered, 67 moved; the final report's mend made one flop SLVT again
+     - ``r11e_eco.rst``
