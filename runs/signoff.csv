@@ -4,15 +4,15 @@ hdr_to_sdr,bench_frame_gap_cycles,2375
 hdr_to_sdr,bench_input_stall_cycles,0
 hdr_to_sdr,bench_latency_cycles,36
 hdr_to_sdr,bench_latency_spread_cycles,0
-hdr_to_sdr,cell_area_um2,10873.4
+hdr_to_sdr,cell_area_um2,10883.6
 hdr_to_sdr,core_area_um2,28871.5
 hdr_to_sdr,die_area_um2,29655.9
 hdr_to_sdr,excepted_endpoints,0
 hdr_to_sdr,exceptions,2
-hdr_to_sdr,hold_slack_ns,0.00369
+hdr_to_sdr,hold_slack_ns,0.00456
 hdr_to_sdr,period_ns,1
-hdr_to_sdr,power_mw,75.938
-hdr_to_sdr,setup_slack_ns,0.019243
+hdr_to_sdr,power_mw,76.0037
+hdr_to_sdr,setup_slack_ns,0.016044
 hdr_to_sdr,synth_cells,72577
 hdr_to_sdr,timed_endpoints,35810
-hdr_to_sdr,wire_length_um,325805
+hdr_to_sdr,wire_length_um,326090
