@@ -159,3 +159,13 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      - 0 router markers after routing all 78,947 nets from their guides; sign-off drc passed
      - 19 cells added, 16 resized, 1 re-mastered, 67 moved; the final report's mend made one flop SLVT again
      - ``r11e_eco.rst``
+   * - r12
+     - 435f303, 74f0a39 (fresh clone, one ``make signoff``)
+     - GDS and sign-off (SIGNOFF PASS), then the ECO
+     - +16.0 (sign-off, SS); +15.8 in the flow's report
+     - 0
+     - +4.6 (sign-off, FF); 7,441 hold buffers, none on the routed block
+     - 0
+     - 0 router markers, routed once; sign-off drc passed
+     - cell area 10,884 um2; SLVT 1.27%; 76.0 mW
+     - ``r12_clean_signoff.rst``
