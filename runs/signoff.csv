@@ -16,3 +16,20 @@ hdr_to_sdr,setup_slack_ns,0.016044
 hdr_to_sdr,synth_cells,72577
 hdr_to_sdr,timed_endpoints,35810
 hdr_to_sdr,wire_length_um,326090
+hdr_to_sdr_eco,bench_cycles,36922
+hdr_to_sdr_eco,bench_frame_gap_cycles,2375
+hdr_to_sdr_eco,bench_input_stall_cycles,0
+hdr_to_sdr_eco,bench_latency_cycles,36
+hdr_to_sdr_eco,bench_latency_spread_cycles,0
+hdr_to_sdr_eco,cell_area_um2,10883.6
+hdr_to_sdr_eco,core_area_um2,28871.5
+hdr_to_sdr_eco,die_area_um2,29655.9
+hdr_to_sdr_eco,excepted_endpoints,0
+hdr_to_sdr_eco,exceptions,2
+hdr_to_sdr_eco,hold_slack_ns,0.004788
+hdr_to_sdr_eco,period_ns,1
+hdr_to_sdr_eco,power_mw,76.1769
+hdr_to_sdr_eco,setup_slack_ns,0.001527
+hdr_to_sdr_eco,synth_cells,72577
+hdr_to_sdr_eco,timed_endpoints,35810
+hdr_to_sdr_eco,wire_length_um,326090
