@@ -169,3 +169,13 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      - 0 router markers, routed once; sign-off drc passed
      - cell area 10,884 um2; SLVT 1.27%; 76.0 mW
      - ``r12_clean_signoff.rst``
+   * - r12e
+     - 435f303, 74f0a39 (ECO of r12 in the same make signoff)
+     - GDS and the ECO level's sign-off (SIGNOFF PASS); every own check passed
+     - +1.5 (sign-off, SS); +1.1 in the flow's report on the updated kit's extraction
+     - 0
+     - +4.8 (sign-off, FF)
+     -
+     - no net rerouted; sign-off drc passed
+     - no cell replaced, added, re-mastered or moved
+     - ``r12e_eco.rst``
