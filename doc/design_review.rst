@@ -134,29 +134,31 @@ These cases were found by reading the closure and the late kit update against th
      - serious
      - Each memory has a clock buffer of its own instead of loading a register leaf, and the own clock script
        holds every clock pin to 54 ps at TT on the frozen database.
-     - ``make signoff`` (r11: 37.2 ps at TT over every clock pin); ``make headroom`` on the scaled rules; the ECO's sign-off
-       and own clock script
+     - ``make signoff`` (r12: 31.2 ps at TT over every clock pin, 31.2 ps on the ECO level r12e with the scaled
+       rules); the ECO's sign-off and own clock script
    * - Repair that runs after incremental global routing has ended leaves a hold buffer on locked cells without a
        global route for its two nets, and an upsized cell overlapping its locked neighbour.
      - serious
      - The ECO has two windows of incremental global routing in the flow's own order. Replacement and
        legalization come in the first, repair of slew, capacitance, setup and hold with legalization and the
        removal of touched wires in the second, and detailed routing after both.
-     - the ECO's run record (nets rerouted, cells touched) and sign-off on ``hdr_to_sdr_eco``
+     - r11e, whose window 2 added 19 cells and re-mastered 17 inside the second window and routed with 0 markers,
+       and sign-off on ``hdr_to_sdr_eco`` (r11e and r12e passed)
    * - A same-width swap is not a drop-in. NAND2, AOI21, AOI22, OAI21 and OAI22 change their pin shapes between
        drives (only INV keeps them), so a kept via can land on no pin.
      - minor
      - Every net of every re-mastered instance is rerouted.
-     - LVS and DRC in the ECO's sign-off; the kit self-test replaces injected cells on a copy, because the frozen
-       design holds no banned cell
+     - LVS and DRC in r11e's sign-off, after its re-mastered cells' nets were rerouted; the kit self-test replaces
+       injected cells on a copy
    * - Skew is 63.7 ps against the specification's own 60 ps budget, and the update adds about 3%.
      - minor
      - The tree keeps the 80 ps cap after the update. The 60 ps budget stays, and setup is judged by sign-off's
        slack.
-     - own clock script on both databases
+     - own clock script on both databases (r12 65.8 ps and r12e 66.2 ps at the slow corner)
    * - NAND4xp25, NOR4xp25, A2O1A1O1Ixp25, NAND5xp2 and NOR5xp2 are rated below xp33 and pass a ban on the
        name ``xp33``, though the update bans the weakest drive rating.
      - minor
      - Every cell rated xp33 or weaker is banned in every Vt flavor, with every SLVT flip-flop, latch and clock
        gate, and replaced as the specification gives.
-     - the banned-cell script on both databases (``make banned-check``), and its self-test on injected cells
+     - the banned-cell script on both databases (``make banned-check``: r12 and r12e 0 instances, r11e 1), and its
+       self-test on injected cells

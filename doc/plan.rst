@@ -599,10 +599,45 @@ extraction too.
 
 Timed on the scaled extraction, r07's routed database lost 12.4 ps of setup at the slow corner (19.1 to
 6.7 ps) and gained hold, and its clock-pin slew rose by 0.2 ps at the typical corner (``make headroom``). The
-signed-off database of r11 lost 14.2 ps (19.2 to 5.0 ps at the slow corner, the ECO's own extraction), and its
-fast-corner hold rose from 3.7 to 6.2 ps. Its one banned cell is the SLVT scan flop that the final stage's slew
-mend put in, and on its LVT master that flop's net has seven slew misses, so the ECO of r11 must repair and
-route the block again. It has not yet been completed.
+ECO of r11 (r11e) had to replace the scan flop that r11's slew mend had made SLVT, and the net's seven slew
+misses on its LVT master made it repair and route the whole block again (66 minutes).
+
+r12 is the first build with the slew margins and the mend that leaves registers alone. Its frozen database
+holds no banned cell and, on the scaled extraction, no setup, hold, slew or capacitance miss, so its ECO
+(r12e) replaced, repaired, moved and rerouted nothing, and the clock tree kept its 826 cells and 9,666 sinks.
+
+.. list-table:: The kit update on r12 (sign-off, ps unless stated)
+   :header-rows: 1
+
+   * - Figure
+     - Frozen (r12)
+     - ECO (r12e)
+   * - Setup, SS / TT / FF
+     - +16.0 / +147.0 / +197.0
+     - +1.5 / +143.2 / +194.6
+   * - Hold, SS / TT / FF
+     - +24.4 / +15.9 / +4.6
+     - +27.5 / +16.3 / +4.8
+   * - Insertion, slow corner, both clocks (own script)
+     - 288.4
+     - 291.6
+   * - Skew, slow / typical / fast (own script)
+     - 65.8 / 53.8 / 52.0
+     - 66.2 / 54.1 / 51.7
+   * - Clock-pin slew at TT, every sink (own script)
+     - 31.2
+     - 31.2
+   * - IR drop, VDD / VSS
+     - 1.28% / 1.32%
+     - 1.29% / 1.32%
+   * - Power
+     - 76.0 mW
+     - 76.2 mW
+   * - Cells touched, nets rerouted
+     -
+     - 0, 0
+
+Both levels passed sign-off and every own check, and the ECO's setup margin at the slow corner is small.
 
 RTL freeze
 ----------
