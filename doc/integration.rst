@@ -6,7 +6,9 @@ Integration manual
 ``clk`` by the SoC), two synchronous resets and one supply pair. Its ports and registers are specified in the
 interface manual, and its floorplan and clocking in the specification.
 
-The figures below are of run r11, the current database (see `Current database`_), and each table names its run.
+The figures below are of run r12, the frozen level, and each table names its run. The ECO level r12e, which is
+the database to integrate, has the same layout, and its timing, clocks, power and IR drop are given against these
+in `ECO level`_.
 ``make handoff`` writes the figures of the views and of their timing into ``build/handoff/LEVEL/reports/``, one
 report per topic. The tables are copied from those reports, and power, IR drop and the mean clock arrival from
 sign-off's report of the same database.
@@ -14,7 +16,7 @@ sign-off's report of the same database.
 Outline and placement
 ---------------------
 
-.. list-table:: Outline (r11)
+.. list-table:: Outline (r12)
    :header-rows: 1
 
    * - Item
@@ -47,7 +49,7 @@ and the AXI4-Lite port are on the north edge, and both clocks, the core reset an
 The memories are placed as below, in the block's coordinates, each with its pin edge facing its logic. They
 are given for the SoC's power and thermal planning only, since the abstract already blocks the whole outline.
 
-.. list-table:: Memory placement (r11, um)
+.. list-table:: Memory placement (r12, um)
    :header-rows: 1
 
    * - Instance
@@ -103,7 +105,7 @@ The pin order is fixed by ``flow/pin_order.cfg`` and frozen with the RTL. Along 
 position is the pin's x, along the west and east edges its y, both at the pin's centre in the block's
 coordinates. A bus runs from bit 0 at the first position to its highest bit at the last.
 
-.. list-table:: Pins by edge (r11)
+.. list-table:: Pins by edge (r12)
    :header-rows: 1
 
    * - Edge
@@ -167,7 +169,7 @@ Supplies
 8 um for each net. Each strap ends flush with the north and south edges, so the SoC connects to it from the
 Pad layer through V9, or by an M9 strap of the same net that continues it across the edge.
 
-.. list-table:: Supply straps on M9, in the block's coordinates (r11)
+.. list-table:: Supply straps on M9, in the block's coordinates (r12)
    :header-rows: 1
 
    * - Net
@@ -195,15 +197,15 @@ sustained workload, which runs ``clk`` at 1.0 ns and ``cfg_clk`` at 2.0 ns. Glit
 memories have only a typical view, and their power is what that view and the specification's assumed macro power
 give, so their share, the total and the IR drop below are estimates.
 
-.. list-table:: Power of one copy (r11, estimate)
+.. list-table:: Power of one copy (r12, estimate)
    :header-rows: 1
 
    * - Part
      - mW
    * - total
-     - 75.9
+     - 76.0
    * - clock tree
-     - 14.7
+     - 14.8
    * - registers
      - 9.2
    * - logic
@@ -213,7 +215,7 @@ give, so their share, the total and the IR drop below are estimates.
    * - of the total, leakage
      - 1.2
 
-Two copies draw 151.9 mW, about 217 mA at 0.70 V.
+Two copies draw 152.0 mW, about 217 mA at 0.70 V.
 
 IR drop
 ~~~~~~~
@@ -223,18 +225,20 @@ the typical corner and with the power above. The specification's limit is 2% on 
 drop up to the pins of each copy adds to these figures, so the SoC must hold that drop within its total
 allowance less the block's share.
 
-.. list-table:: Static IR drop of one copy (r11, estimate)
+.. list-table:: Static IR drop of one copy (r12, estimate)
    :header-rows: 1
 
    * - Net
      - Drop
      - Worst at
    * - ``VDD``
-     - 1.18%, 8.3 mV
-     - 105.6, 18.0 um, in the histogram memory ``u_hist_bank[0].u_sram.u_macro``
+     - 1.28%, 9.0 mV
+     - 146.6, 32.7 um, the clock leaf buffer ``clkbuf_leaf_107_clk_regs`` (``BUFx24``), between the two gain
+       memories
    * - ``VSS``
-     - 1.60%, 11.2 mV
-     - 111.5, 32.9 um, the ``BUFx12f`` that drives that memory's two clock pins
+     - 1.32%, 9.2 mV
+     - 111.5, 32.9 um, the ``BUFx12f`` that drives the two clock pins of the histogram memory
+       ``u_hist_bank[0].u_sram.u_macro``
 
 Clocks
 ------
@@ -250,7 +254,7 @@ Their slack is the room for a difference between the arrival at the ``cfg_clk`` 
 A late ``cfg_clk`` uses up the hold slack from ``clk`` to ``cfg_clk`` and the setup slack from ``cfg_clk`` to
 ``clk``. An early one uses up the other two.
 
-.. list-table:: Paths between the clocks, functional mode, both pins in phase (r11, ps)
+.. list-table:: Paths between the clocks, functional mode, both pins in phase (r12, ps)
    :header-rows: 1
 
    * - Corner
@@ -259,23 +263,23 @@ A late ``cfg_clk`` uses up the hold slack from ``clk`` to ``cfg_clk`` and the se
      - ``cfg_clk`` to ``clk``, setup
      - ``cfg_clk`` to ``clk``, hold
    * - slow
-     - 460.5
-     - 55.6
-     - 529.2
-     - 56.0
+     - 441.3
+     - 53.6
+     - 542.7
+     - 52.0
    * - typical
-     - 596.4
-     - 37.8
-     - 655.9
-     - 33.4
+     - 586.8
+     - 36.3
+     - 665.5
+     - 27.9
    * - fast
-     - 671.2
-     - 28.8
-     - 725.0
-     - 16.9
+     - 665.5
+     - 27.6
+     - 734.3
+     - 11.6
 
-So ``cfg_clk`` may arrive at most 28 ps after ``clk`` and at most 16 ps before it at every corner (r11), both
-bounds set at the fast corner. The shift mode leaves more room. The SoC should aim for zero.
+So ``cfg_clk`` may arrive at most 27 ps after ``clk`` and at most 11 ps before it at every corner (r12), both
+bounds set at the fast corner. The shift mode leaves at least as much room. The SoC should aim for zero.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -286,7 +290,7 @@ reaches the clock pin of each copy earlier than those registers by the block's i
 table below. The Liberty views carry the insertion delay from the pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, whose figures ``write_timing_model`` takes over all the clock's sinks.
 
-.. list-table:: Insertion delay from the clock pins (r11, ps)
+.. list-table:: Insertion delay from the clock pins (r12, ps)
    :header-rows: 1
 
    * - Corner
@@ -297,47 +301,47 @@ table below. The Liberty views carry the insertion delay from the pin as ``min_c
      - Port registers, latest
    * - slow
      - ``clk``
-     - 198.4 to 258.8
-     - 189.8
-     - 231.5
-     - 268.4
+     - 186.8 to 262.0
+     - 177.5
+     - 223.2
+     - 266.9
    * - slow
      - ``cfg_clk``
-     - 209.7 to 248.8
-     - 199.2
+     - 208.3 to 247.9
+     - 197.9
      - 235.4
-     - 261.2
+     - 260.3
    * - typical
      - ``clk``
-     - 159.0 to 213.2
-     - 152.5
-     - 186.2
-     - 220.4
+     - 150.8 to 210.9
+     - 143.3
+     - 179.6
+     - 217.9
    * - typical
      - ``cfg_clk``
-     - 163.8 to 194.1
-     - 155.6
-     - 183.8
-     - 203.8
+     - 162.6 to 193.9
+     - 154.5
+     - 183.7
+     - 203.6
    * - fast
      - ``clk``
-     - 138.6 to 191.4
-     - 133.2
-     - 163.3
-     - 197.5
+     - 131.4 to 187.9
+     - 125.0
+     - 157.6
+     - 194.4
    * - fast
      - ``cfg_clk``
-     - 141.1 to 166.3
-     - 134.0
-     - 157.3
-     - 174.6
+     - 139.8 to 166.4
+     - 132.9
+     - 157.1
+     - 174.7
 
-The port registers are the 356 ``clk`` registers and 1,284 ``cfg_clk`` registers on a path from an input or to an
+The port registers are the 352 ``clk`` registers and 1,284 ``cfg_clk`` registers on a path from an input or to an
 output. Their arrivals above are measured from an ideal edge at the pin, as in the views. Sign-off drives the
 clock pins with a ``BUFx8_ASAP7_75t_L``, and with that driver the mean arrival at the port registers of each
 clock is as below. The SoC's own driver takes the place of that buffer.
 
-.. list-table:: Mean clock arrival at the port registers, with sign-off's driver (r11, ps)
+.. list-table:: Mean clock arrival at the port registers, with sign-off's driver (r12, ps)
    :header-rows: 1
 
    * - Clock
@@ -345,13 +349,13 @@ clock is as below. The SoC's own driver takes the place of that buffer.
      - typical
      - fast
    * - ``clk``
-     - 241.3
+     - 241.1
      - 191.5
      - 166.6
    * - ``cfg_clk``
      - 238.7
-     - 186.1
-     - 159.0
+     - 186.0
+     - 158.8
 
 Resets
 ------
@@ -518,21 +522,24 @@ Current database
      - Database
      - Status
    * - ``hdr_to_sdr`` (frozen)
-     - ``6_final.odb`` of run r11, SHA-256 beginning ``3c11117c``
+     - ``6_final.odb`` of run r12, SHA-256 beginning ``352fe478``
      - signed off (verdict PASS)
    * - ``hdr_to_sdr_eco``
-     - not built on r11 yet
-     - see `ECO level`_
+     - ``6_final.odb`` of run r12e, SHA-256 beginning ``80cea244``
+     - signed off (verdict PASS), the database to integrate
 
-Run r11 ran the final stage of r10's build again, after that stage was made to swap the driver of each slew or
-capacitance miss to its SLVT flavor. Its floorplan, placement and clock tree are therefore those of r10. The
-outline, memories, pins and straps above were read from r11's database.
+The ECO level (r12e) is the database to integrate, because it is timed on the kit update. The frozen level is
+its source and the reference of its checks.
+
+Run r12 is one ``make signoff`` in a fresh clone at commit 74f0a39, started with an empty build folder. It built
+and signed off the frozen level, then ran the kit update and the ECO on that level's database and signed off the
+ECO level (r12e). The outline, memories, pins and straps above were read from r12's DEF.
 
 The hand-off's own timing sessions read the SPEF that they extract and the committed SDC of each mode, one
 corner at a time. Their functional slacks equal sign-off's at every corner. Their shift slacks differ from
-sign-off's (6,019 ps of setup and 20.6 ps of hold at the slow corner), and sign-off's figures stand.
+sign-off's (6,016 ps of setup and 24.4 ps of hold at the slow corner), and sign-off's figures stand.
 
-.. list-table:: Worst slack in the hand-off's timing sessions (r11, ps)
+.. list-table:: Worst slack in the hand-off's timing sessions (r12, ps)
    :header-rows: 1
 
    * - Corner
@@ -541,27 +548,224 @@ sign-off's (6,019 ps of setup and 20.6 ps of hold at the slow corner), and sign-
      - Shift setup
      - Shift hold
    * - slow
-     - 19.2
-     - 20.6
-     - 6,093.9
-     - 44.1
+     - 16.0
+     - 24.4
+     - 6,081.1
+     - 44.0
    * - typical
-     - 149.9
-     - 16.6
-     - 6,341.7
-     - 26.9
+     - 147.0
+     - 15.9
+     - 6,340.9
+     - 26.3
    * - fast
-     - 205.0
-     - 3.7
-     - 6,478.2
-     - 8.4
+     - 197.0
+     - 4.6
+     - 6,477.2
+     - 14.4
 
-The Vt mix of r11 is 1.29% (1,013 of 78,457) of the standard cells in SLVT, against the specification's limit of
+The Vt mix of r12 is 1.27% (1,001 of 78,564) of the standard cells in SLVT, against the specification's limit of
 35%.
 
 ECO level
 ~~~~~~~~~
 
-The ECO level's database will be described here once its run exists. Its figures are still to come: the
-database and its checksum, the sign-off verdict, the hand-off's slacks, paths between the clocks and insertion
-delay on the kit update's scaled extraction, power and IR drop, the Vt mix, and the banned-cell and macro checks.
+The kit update bans 147 masters, which are the 35 cells rated ``xp33`` or weaker in each of the three Vt flavors
+and the 42 SLVT flip-flops, scan flops, latches and clock gates. It also raises wire capacitance by 10% on M1 to
+M3 and by 6% on M4 to M7, in the flow's layer RC and in the extraction rules. The ECO level is extracted, timed
+and signed off with the scaled rules, and its hand-off views are written from them.
+
+r12's frozen database contains no instance of a banned master, and on the scaled extraction it has no setup,
+hold, slew or capacitance miss. The ECO (r12e) therefore replaced, resized, moved and added no cell and rerouted
+no net, and the clock tree kept its 826 cells and 9,666 sinks. The ECO level's DEF is identical to r12's, so
+the outline, memory placement, pins and straps above hold for it unchanged. Its sign-off's frozen check (ports,
+pins, pin order, outline and clock tree) passed, the banned-cell check found none among its 182,951 instances,
+and its eight memories keep the frozen level's names, origins and orientations. Only its timing, power and IR
+drop differ, through the wire capacitance, 55.6 pF in all at sign-off against the frozen level's 51.0 pF.
+
+The hand-off's timing sessions of the ECO level read the SPEF that they extract with the scaled rules, and their
+functional slacks equal the ECO level's sign-off at every corner. The update costs 14.5 ps of setup at the slow
+corner and adds a little hold at every corner. In the shift mode sign-off gives the ECO level 6,001.5 ps of
+setup and 27.5 ps of hold at the slow corner (6,016.0 and 24.4 ps on r12).
+
+.. list-table:: Worst functional slack, frozen level (r12) and ECO level (r12e), ps
+   :header-rows: 1
+
+   * - Corner
+     - Setup, r12
+     - Setup, r12e
+     - Hold, r12
+     - Hold, r12e
+   * - slow
+     - 16.0
+     - 1.5
+     - 24.4
+     - 27.5
+   * - typical
+     - 147.0
+     - 143.2
+     - 15.9
+     - 16.3
+   * - fast
+     - 197.0
+     - 194.6
+     - 4.6
+     - 4.8
+
+.. list-table:: Paths between the clocks, functional mode, both pins in phase (r12e, ps)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to ``cfg_clk``, setup
+     - ``clk`` to ``cfg_clk``, hold
+     - ``cfg_clk`` to ``clk``, setup
+     - ``cfg_clk`` to ``clk``, hold
+   * - slow
+     - 432.3
+     - 52.4
+     - 534.4
+     - 51.6
+   * - typical
+     - 580.3
+     - 35.6
+     - 659.8
+     - 27.4
+   * - fast
+     - 660.9
+     - 27.1
+     - 730.1
+     - 11.3
+
+The window for ``cfg_clk`` is therefore the frozen level's, at most 27 ps after ``clk`` and at most 11 ps before
+it, both bounds again set at the fast corner.
+
+The clock tree is the frozen level's, and the added wire capacitance makes it slightly slower. The project's own
+check reads the scaled rules on the ECO level and takes insertion and skew over all 8,534 clock sinks of both
+clocks together, memories included. The specification's caps are 350 ps of insertion and 80 ps of skew, and its
+own target for clock-pin slew is 54 ps at the typical corner.
+
+.. list-table:: Clock tree over every sink, frozen level (r12) and ECO level (r12e), ps
+   :header-rows: 1
+
+   * - Corner
+     - Latest arrival, r12
+     - Latest arrival, r12e
+     - Skew, r12
+     - Skew, r12e
+     - Clock-pin slew, r12
+     - Clock-pin slew, r12e
+   * - slow
+     - 288.4
+     - 291.6
+     - 65.8
+     - 66.2
+     - 42.3
+     - 42.3
+   * - typical
+     - 229.4
+     - 231.9
+     - 53.8
+     - 54.1
+     - 31.2
+     - 31.2
+   * - fast
+     - 202.9
+     - 204.5
+     - 52.0
+     - 51.7
+     - 28.3
+     - 29.1
+
+Sign-off's clock-pin slew over the 8,524 register pins at the typical corner is 29.7 ps on the ECO level
+(29.1 ps on r12). The ECO level's views carry its own insertion delay, measured as for the frozen level in
+`Insertion delay`_, and the SoC balances its tree to these figures.
+
+.. list-table:: Insertion delay from the clock pins (r12e, ps)
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - View's arcs, min and max
+     - Port registers, earliest
+     - Port registers, mean
+     - Port registers, latest
+     - Mean, with sign-off's driver
+   * - slow
+     - ``clk``
+     - 189.3 to 264.8
+     - 179.8
+     - 225.4
+     - 268.6
+     - 243.7
+   * - slow
+     - ``cfg_clk``
+     - 210.9 to 251.1
+     - 200.3
+     - 238.4
+     - 263.7
+     - 241.7
+   * - typical
+     - ``clk``
+     - 152.7 to 213.0
+     - 145.1
+     - 181.4
+     - 219.3
+     - 193.6
+   * - typical
+     - ``cfg_clk``
+     - 164.4 to 196.4
+     - 156.2
+     - 186.0
+     - 206.2
+     - 188.3
+   * - fast
+     - ``clk``
+     - 133.1 to 189.3
+     - 126.5
+     - 159.2
+     - 195.7
+     - 168.4
+   * - fast
+     - ``cfg_clk``
+     - 141.4 to 168.5
+     - 134.3
+     - 159.1
+     - 177.0
+     - 160.8
+
+Power and IR drop are sign-off's, at the typical corner with the same workload as in `Power`_ and on the scaled
+extraction. They are estimates for the same reason. Two copies of the ECO level draw 152.4 mW, about 218 mA at
+0.70 V. The worst drop of each rail lies at the same cell as on r12.
+
+.. list-table:: Power and static IR drop of one copy, frozen level (r12) and ECO level (r12e), estimate
+   :header-rows: 1
+
+   * - Figure
+     - r12
+     - r12e
+   * - total power (mW)
+     - 76.0
+     - 76.2
+   * - clock tree (mW)
+     - 14.8
+     - 14.9
+   * - registers (mW)
+     - 9.2
+     - 9.2
+   * - logic (mW)
+     - 6.1
+     - 6.1
+   * - memories (mW, estimate)
+     - 45.9
+     - 45.9
+   * - of the total, leakage (mW)
+     - 1.2
+     - 1.2
+   * - ``VDD`` drop
+     - 1.28%, 9.0 mV
+     - 1.29%, 9.0 mV
+   * - ``VSS`` drop
+     - 1.32%, 9.2 mV
+     - 1.32%, 9.2 mV
+
+The Vt mix of r12e is that of r12, 1.27% (1,001 of 78,564) of the standard cells in SLVT. The ECO level's views
+passed the same checks as the frozen level's (abstract, Liberty read-back, layout).
