@@ -92,6 +92,31 @@ The clock script read the scaled extraction rules. The shift mode gives the same
 frozen database the update added 1.6 to 3.2 ps to the latest arrival, changed skew by 0.4 ps at most, and left
 clock-pin slew at TT unchanged (31.2 ps).
 
+Hand-off
+--------
+
+``make handoff-frozen HANDOFF_SIGNOFF=build/signoff/hdr_to_sdr`` and ``make handoff-eco
+ECO_SIGNOFF=build/signoff/hdr_to_sdr_eco`` wrote GDS, LEF, Liberty at the slow, typical and fast corners (each in
+a session with that corner alone), the netlist, SPEF per corner, SDC per mode and the timing, drop and Vt-mix
+reports of each level into ``build/handoff``, in 537 and 536 s. The views' own checks (abstract, Liberty,
+read-back, GDS) passed on both. The hand-off's timing equals sign-off's in the functional mode at every corner:
+
+.. code-block:: text
+
+   hdr_to_sdr_eco
+   corner   mode     setup_ps    hold_ps
+   slow     func          1.5       27.5
+   slow     shift      6060.3       44.2
+   typical  func        143.2       16.3
+   typical  shift      6327.1       26.5
+   fast     func        194.6        4.8
+   fast     shift      6466.2       15.2
+   handoff liberty typical: 363 pins, clocks cfg_clk, clk, 265 inputs with setup and 265 with hold, 91 outputs with clock to output (median 282.4), ...
+
+The frozen level's summary gives +16.0 / +24.4 ps (slow, func), +147.0 / +15.9 ps (typical) and
++197.0 / +4.6 ps (fast). Shift-mode slack in the hand-off differs from sign-off's, as in earlier runs, because
+the hand-off times shift with the functional port budgets.
+
 Release
 -------
 
