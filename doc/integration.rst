@@ -440,7 +440,7 @@ Views and corners
 level is built, those of its database into ``build/handoff/hdr_to_sdr_eco/``. ``HANDOFF_SIGNOFF`` (and
 ``ECO_SIGNOFF``) name the folder of a sign-off run of that database, whose IR drop report is copied. Without one
 the drop is analyzed in the hand-off's typical session with the timer's default activity, which overstates the
-power several times over (313 mW against sign-off's 75.9 mW on r11, the last run whose hand-off analyzed the drop itself). ``ECO_ODB`` names another ECO database.
+power several times over (313 mW against sign-off's 75.9 mW on r11). ``ECO_ODB`` names another ECO database.
 
 .. list-table:: Views of one level
    :header-rows: 1
