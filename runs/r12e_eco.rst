@@ -120,5 +120,13 @@ the hand-off times shift with the functional port budgets.
 Release
 -------
 
-``signoff run --release`` on each level, in the same clone after its records were committed (0da06de): see
-the README for the verdicts.
+After both levels' figures were committed (0da06de) and the clone was brought to that commit,
+``signoff run signoff/hdr_to_sdr.toml --release`` and ``signoff run signoff/hdr_to_sdr_eco.toml --release`` ran
+on the same databases, each into a folder of its own:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hdr_to_sdr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hdr_to_sdr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

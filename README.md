@@ -15,45 +15,44 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The frozen level `hdr_to_sdr` is **signed off**: `signoff run signoff/hdr_to_sdr.toml` gave SIGNOFF PASS on run
-r11 (28 groups passed, none open), and every own check passed on the same database. Its figures are recorded in
-[runs/signoff.csv](runs/signoff.csv) and [runs/r11_final_stage.rst](runs/r11_final_stage.rst). The RTL is frozen
-(see the specification's RTL freeze section).
+Release 1.0. Both levels are **signed off** from one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
+with an empty build folder at 74f0a39 (runs r12 and r12e): SIGNOFF PASS on the frozen level `hdr_to_sdr` and on
+the kit-update ECO level `hdr_to_sdr_eco`, and every own check passed on both databases. Their figures are
+recorded in [runs/signoff.csv](runs/signoff.csv) (committed at 0da06de), and `signoff run --release` then
+passed on each level at that commit. The records are [runs/r12_clean_signoff.rst](runs/r12_clean_signoff.rst)
+and [runs/r12e_eco.rst](runs/r12e_eco.rst). The RTL is frozen (see the specification's RTL freeze section).
 
-r11 is not a single `make signoff` from an empty build folder. Its clone was made empty at 6b656dd, and
-`make signoff SIGNOFF_FLAGS=--record` built synthesis to detailed routing there (run r10,
-[runs/r10_clean_signoff.rst](runs/r10_clean_signoff.rst)). r10 failed sign-off on one scan input's slew, so the
-final stage's script was changed (3f03c9f), the clone was fast-forwarded to it, and the same command ran the
-final stage again, because its stamp alone had changed. Every result came from committed files, and no database
-was patched by hand. A confirmation run in a fresh clone at the present commit has not been made.
+The ECO level is the database to integrate. On the updated kit the frozen database held no banned cell and no
+setup, hold, slew or capacitance miss, so the ECO replaced, repaired, moved and rerouted nothing, and its layout
+is the frozen one, timed on the scaled extraction. The earlier ECO on r11 (r11e) had to replace a scan flop and
+route the whole block again (see [runs/r11e_eco.rst](runs/r11e_eco.rst)).
 
-The kit-update ECO level `hdr_to_sdr_eco` is not signed off, and release 1.0 has not been made. On r11's
-database the ECO found setup +5.0 ps at the slow corner on the updated kit's extraction, one banned cell (the
-SLVT scan flop that the final stage put in, see below) and seven slew misses on its net, so it repaired. It
-then stopped on its own check of the clock tree's masters, which compared them with those from before the
-replacement. The check is corrected, and the ECO, which will route the whole block again, has not been run
-since.
-
-| Target (the specification's) | Limit | Measured | Run, commit |
+| Target (the specification's) | Limit | Frozen level, r12 | ECO level, r12e |
 |---|---|---|---|
-| Core clock, setup | 1.0 ns | +19.2 ps at SS, +149.9 at TT, +205.0 at FF (sign-off, func) | r11, 3f03c9f |
-| Hold | 0 | +20.6 ps at SS, +16.6 at TT, +3.7 at FF (sign-off, func and shift) | r11, 3f03c9f |
-| Router markers, DRC | 0, no class beyond a stock block's | 0, sign-off drc passed | r11, 3f03c9f |
-| LVS | clean | sign-off lvs passed | r11, 3f03c9f |
-| Insertion delay, both clocks together | 350 ps | 286.1 ps at the slow corner (own script, routed) | r11, 3f03c9f |
-| Skew, both clocks together, memories in | 80 ps | 54.7 ps slow, 52.2 ps typical, 51.8 ps fast | r11, 3f03c9f |
-| Clock-pin slew | 60 ps at TT (54 ps the specification's own target) | 37.2 ps at TT over every sink, memories in (42.2 slow, 36.9 fast) | r11, 3f03c9f |
-| Static IR drop | 2% per rail | VDD 1.18% at `u_hist_bank[0]`, VSS 1.60% at that memory's clock buffer | r11, 3f03c9f |
-| Latency, fixed | at most 42 cycles | 36, spread 0 | bench workload, 435f303 |
-| Throughput inside a frame | 1 pixel a cycle | 0 input stall cycles | bench workload, 435f303 |
-| Idle cycles between frames | at most 16,384 | 2,375 | bench workload, 435f303 |
-| Starting utilization | 52% | 51.42% from the cells, placed | r10, 6b656dd |
-| SLVT share | at most 35% | 1.29% (1,013 of 78,457 cells) | r11, 3f03c9f |
-| Size | estimate, about 50,000 cells planned, 72,600 after trial synthesis | 72,577 cells synthesized | r10, 6b656dd |
-| Power | | 75.9 mW (sign-off's estimate, macros as the limits state) | r11, 3f03c9f |
-| Coverage | 90% lines and branches | 97.7% lines, 97.3% branches | signoff coverage, 420fcb7 |
-| Mutants | 85% and 70% | 29 of 30, 19 of 20 | signoff mutants, ee3798e |
-| Outline | twice as wide as tall, die at most 29,660 um2 | 243.54 x 121.77 um die (29,656 um2), core 241.38 x 119.61 um (28,871 um2) | r11 |
+| Core clock, setup (sign-off, func) | 1.0 ns | +16.0 ps SS, +147.0 TT, +197.0 FF | +1.5 ps SS, +143.2 TT, +194.6 FF |
+| Shift mode, setup (sign-off) | 1.0 ns | +6,016.0 ps SS, +6,290.7 TT, +6,442.4 FF | +6,001.5 ps SS, +6,281.0 TT, +6,435.3 FF |
+| Hold (sign-off, func and shift) | 0 | +24.4 ps SS, +15.9 TT, +4.6 FF | +27.5 ps SS, +16.3 TT, +4.8 FF |
+| Router markers, DRC | 0, no class beyond a stock block's | 0, sign-off drc passed | no net rerouted, sign-off drc passed |
+| LVS | clean | sign-off lvs passed | sign-off lvs passed |
+| Insertion delay, both clocks together | 350 ps | 288.4 ps slow, 229.4 typical, 202.9 fast (own script) | 291.6, 231.9, 204.5 ps (own script, scaled extraction) |
+| Skew, both clocks together, memories in | 80 ps | 65.8 ps slow, 53.8 typical, 52.0 fast | 66.2, 54.1, 51.7 ps |
+| Clock-pin slew over every sink, memories in | 60 ps at TT (54 ps the specification's own target) | 31.2 ps TT (42.3 slow, 28.3 fast) | 31.2 ps TT (42.3 slow, 29.1 fast) |
+| Static IR drop | 2% per rail | VDD 1.28%, VSS 1.32% | VDD 1.29%, VSS 1.32% |
+| SLVT share | at most 35% | 1.27% (1,001 of 78,564 cells) | 1.27% |
+| Banned cells of the kit update | none on the ECO level | 0 | 0 |
+| Power (sign-off's estimate, macros as the limits state) | | 76.0 mW | 76.2 mW |
+| Latency, fixed | at most 42 cycles | 36, spread 0 (bench workload) | same netlist |
+| Throughput inside a frame | 1 pixel a cycle | 0 input stall cycles | same netlist |
+| Idle cycles between frames | at most 16,384 | 2,375 | same netlist |
+| Starting utilization | 52% | 51.42% from the cells, placed | unchanged |
+| Size | estimate, about 50,000 cells planned, 72,600 after trial synthesis | 72,577 cells synthesized | unchanged |
+| Coverage | 90% lines and branches | 97.7% lines, 97.3% branches (signoff coverage) | |
+| Mutants | 85% and 70% | 29 of 30, 19 of 20 (signoff mutants) | |
+| Outline | twice as wide as tall, die at most 29,660 um2 | 243.54 x 121.77 um die (29,656 um2), core 241.38 x 119.61 um | kept (sign-off frozen group) |
+
+Every figure in the table comes from r12 or r12e at 74f0a39, from sign-off unless an own script is named. The
+drop peaks at the leaf buffer `clkbuf_leaf_107_clk_regs` (VDD) and at the clock buffer of `u_hist_bank[0]`
+(VSS). The insertion, skew and slew figures are the same in both modes.
 
 The project's own checks (`make own-checks`) cover what `signoff` does not measure: the SLVT share, utilization
 from the cells, insertion delay and skew over both clocks at every corner and mode, a scan shift through all 16
@@ -62,19 +61,28 @@ on a bad input.
 
 ## Open items and known weaknesses
 
-- The ECO level is not signed off and no release has been made (see Status).
-- The final stage mends a slew or capacitance miss on the routed block by swapping the driver to its SLVT
-  flavor, which keeps footprint and pins. In r11 that made one scan flop SLVT, which the flow otherwise bars
-  and the kit update bans, so the ECO must undo it and buffer the net (an 80 um scan hop). The chains are
-  ordered by leaf arrival after the tree, with no limit on a hop's length, and the flow repairs slew with no
-  margin; either change would remove the cause, and needs placement to run again.
-- Hold at the fast corner is +3.7 ps at sign-off, on paths from `u_template_loader.bank_write_data[58]` into
-  the template memories, under the 5 ps that the final stage aims for to cover flat timing at the top. The
-  final stage repaired hold once and routed the block again, and it reports hold after that routing without
-  repairing a second time, because each repair costs a detailed routing of the whole block (70 minutes).
+- Setup at the slow corner on the ECO level is +1.5 ps at sign-off. The kit update took 14.5 ps of the frozen
+  design's 16.0 ps, and the ECO repairs only a miss, not margin, because any repair costs a detailed routing
+  of the whole block (66 minutes in r11e). A further rise in wire capacitance would need that repair.
+- Hold at the fast corner is +4.6 ps at sign-off (+4.8 ps on the ECO level), from
+  `u_pixel_pipe.u_grain_side_delay.stages[93]` to `u_histogram.clear_addr[2]`. Flat timing at the top reads
+  hold inside a block 4 to 6 ps worse than the block alone, so the top must time the block flat. The final
+  stage repairs hold on the routed block only under 2 ps (it was 5 ps until r11), because the flow's
+  extraction equals sign-off's and each repair costs a routing of the whole block.
+- Skew at the slow corner is 65.8 ps (66.2 ps on the ECO level), inside the 80 ps cap and over the plan's own
+  60 ps budget. One register, `u_pixel_pipe.u_color_matrix.rows[0].first_stage[75]`, arrives at 222.6 ps, about
+  6 ps before the other sinks.
 - A repair on the routed block, in the final stage or the ECO, routes every net again from its guides. The
   router's first pass over only the touched nets left hundreds of markers in the untouched wiring (303 in r09,
   773 in r07e) that later passes did not clear, and the cause was not found.
+- The final stage mends a slew or capacitance miss on the routed block by the SLVT flavor of a combinational
+  driver, which keeps footprint and pins. A register's or clock gate's miss goes to the repair and a full
+  routing instead. In r12 nothing needed either, because slew and capacitance are repaired before routing to
+  85% and 90% of their limits.
+- The mean `clk` arrival at the port registers differs by about 5 ps between sign-off (241.1 ps, slow) and
+  the hand-off's functional session (235.9 ps) on r12, and the number of `clk` port registers moved from 356 to
+  352 against r11 with the same RTL. Neither was explained. `cfg_clk` may arrive at most 11 ps before `clk` at
+  the fast corner (the integration manual gives the window).
 - The requirements give the cell count as an estimate that follows trial synthesis. Trial synthesis (r01) gave
   72,585 cells at `SEGMENTS` 64, the fewest of the allowed 16, 32 and 64, because a shorter fraction narrows the
   evaluators' multipliers by more than the wider tables cost. The planned size is therefore the measured 72,600
@@ -83,11 +91,10 @@ on a bad input.
   functional period was not the cause. The causes were scan hops between leaves (chains are stitched before
   the tree exists) and the 25 ps margin, under which most hops inside a leaf fell. The chains are now ordered
   by leaf arrival after the tree and the margin is 18 ps, from the measured gap between the flow's estimate and
-  sign-off (runs/r08_closure.rst), and r10 took 7,354 (6,986 after the tree, 367 after global routing and one
-  on the routed block). The memories' 50 ps of address and data hold keeps their buffers whatever the margin.
-- `cfg_clk` registers arrive up to 3.6 ps before the earliest `clk` register at the typical corner (2.8 ps
-  slow, 3.3 ps fast, r11), against the specification's aim that every `cfg_clk` sink lies inside the `clk`
-  range.
+  sign-off (runs/r08_closure.rst), and r12 took 7,441 (7,147 after the tree and 294 after global routing). The memories' 50 ps of address and data hold keeps their buffers whatever the margin.
+- In r11 `cfg_clk` registers arrived up to 3.6 ps before the earliest `clk` register. In r12 every `cfg_clk`
+  sink lies inside the `clk` range at every corner, as the specification aims, but nothing in the flow holds
+  it there.
 - Two mutants survive and are equivalent at the ports: the histogram write clock inverted (every same-address
   read is forwarded, or reads the unwritten half of the word), and the loader's beat count in discard mode,
   which is set again on every entry into loading.
