@@ -7,6 +7,7 @@ CONFIG = signoff/hdr_to_sdr.toml
 include flow/flow.mk
 include scripts/checks.mk
 -include scripts/kit.mk scripts/eco.mk scripts/handoff.mk
+-include scripts/clock_transition.mk
 
 .PHONY: all test tables cases generated-check model-test bench function early signoff own-checks-eco layout-image ci clean
 
