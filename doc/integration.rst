@@ -357,6 +357,160 @@ clock is as below. The SoC's own driver takes the place of that buffer.
      - 186.0
      - 158.8
 
+Clock transition at the pins
+----------------------------
+
+Sign-off and the hand-off's timing sessions drive ``clk`` and ``cfg_clk`` with a ``BUFx8_ASAP7_75t_L``, as the
+SDC of each mode sets, and the slacks in this manual assume the transition that this driver gives at the pins.
+The figures below are late rise and fall times from 10% to 90%. ``clk`` feeds two root buffers over a longer net
+than ``cfg_clk``, which feeds one delay buffer beside its pin, so its edge is slower. It reaches the input of
+``clkbuf_0_clk`` at 45.6, 39.7 and 37.8 ps (rise, slow to fast corner).
+
+.. list-table:: Transition at the clock pins with the SDC's driver (r12e, ps, rise and fall)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``cfg_clk``
+   * - slow
+     - 31.3, 28.0
+     - 10.3, 12.0
+   * - typical
+     - 21.2, 19.3
+     - 7.2, 7.7
+   * - fast
+     - 15.3, 14.2
+     - 5.7, 6.0
+
+The SoC may deliver any transition from 5 ps up to 90 ps at the slow corner, 60 ps at the typical corner and
+45 ps at the fast corner, on either pin. The low end stands for an ideal edge, and 5 ps is the smallest input
+transition in the kit's delay tables, so the timer does not extrapolate. The high end is the specification's
+clock-pin slew limit of 60 ps at the typical corner, because the clock pins of each copy are sinks of the SoC's
+tree and are held to the same rule. It is scaled to the other corners by the ratio of the driver's transitions
+at ``clk`` (31.3/21.2 and 15.3/21.2) and rounded to 90 and 45 ps. The Liberty views set no ``max_transition``
+on the clock pins.
+
+Both ends are timed on the signed-off ECO database and its SPEF from the scaled extraction rules, in one session
+for each mode and corner with that corner's Liberty. The committed SDC is read as sign-off reads it, except that
+``set_driving_cell`` on the two clock pins is replaced by ``set_input_transition`` with the end's value on both,
+so the port budgets follow the mean clock arrival of that case. The sequential Liberty is read from a copy without
+the condition on the clock gates' fall arc, because OpenSTA otherwise leaves every gated register unclocked in
+the shift mode, where the gates' test enable is held at 1. Paths inside the block run from register and memory
+clock pins to register and memory data pins, and leave out every path from or to a port. With the SDC's driver,
+the worst slack over every path equals sign-off's figure at every corner and in both modes.
+
+.. list-table:: Worst slack inside the block and over every path (r12e, ps)
+   :header-rows: 1
+
+   * - Corner
+     - Transition at the pins
+     - Setup inside
+     - Setup, every path
+     - Hold inside
+     - Hold, every path
+     - Shift hold inside
+     - Shift hold, every path
+   * - slow
+     - ``BUFx8_ASAP7_75t_L``
+     - 13.3
+     - 1.5
+     - 32.2
+     - 27.5
+     - 32.2
+     - 27.5
+   * - slow
+     - 5 ps
+     - 13.3
+     - 1.9
+     - 32.2
+     - 29.1
+     - 32.2
+     - 29.1
+   * - slow
+     - 90 ps
+     - 13.3
+     - -0.2
+     - 32.2
+     - 32.2
+     - 32.2
+     - 32.2
+   * - typical
+     - ``BUFx8_ASAP7_75t_L``
+     - 230.4
+     - 143.2
+     - 16.3
+     - 16.3
+     - 16.3
+     - 16.3
+   * - typical
+     - 5 ps
+     - 230.4
+     - 144.5
+     - 16.3
+     - 16.3
+     - 16.3
+     - 16.3
+   * - typical
+     - 60 ps
+     - 230.4
+     - 143.6
+     - 16.3
+     - 16.3
+     - 16.3
+     - 16.3
+   * - fast
+     - ``BUFx8_ASAP7_75t_L``
+     - 343.7
+     - 194.6
+     - 4.8
+     - 4.8
+     - 4.8
+     - 4.8
+   * - fast
+     - 5 ps
+     - 343.7
+     - 195.2
+     - 4.8
+     - 4.8
+     - 4.8
+     - 4.8
+   * - fast
+     - 45 ps
+     - 343.7
+     - 196.0
+     - 4.8
+     - 4.8
+     - 4.8
+     - 4.8
+
+Inside the block no worst slack moves by as much as 0.1 ps over the range, at any corner and in either mode.
+The launching and capturing clock paths share the pin and the root buffers, and the timer removes the derate
+on that common part, so the edge at the pin moves both ends of a path alike. Over every path the figures move
+with the port paths, because each port budget counts from the clock arrival at one register, and the derates
+on that clock path and on the capturing one get no such credit. At 90 ps at the slow corner the setup from the
+input ``cfg_awaddr[10]`` to ``u_register_file.live[326]`` falls to -0.2 ps, 2.1 ps below its figure at 5 ps.
+The SoC times the port paths itself with the views, whose arcs count from an ideal edge at the pin.
+
+Both pins get the same transition in every case. A difference between the edges at ``clk`` and ``cfg_clk``
+shifts the two insertion delays apart and uses up the window in `Clocks`_, and it was not timed. Setup in the
+shift mode is left out, since it is over 6 ns at every corner.
+
+``make clock-transition`` runs the 18 sessions, three at a time with two threads each, and writes the tables
+above into ``build/clock_transition/clock_transition.rpt``. It times ``CLOCK_TRANSITION_ODB`` with
+``CLOCK_TRANSITION_SPEF``, by default the ECO database ``$(ECO_WORK)/6_final.odb`` and the SPEF of its final
+stage, and ``CLOCK_TRANSITION_LOW`` and ``CLOCK_TRANSITION_HIGH`` give the range. The baseline is compared with
+the report of the sign-off run in ``CLOCK_TRANSITION_SIGNOFF`` (by default ``build/signoff/hdr_to_sdr_eco``),
+and the target fails where a figure differs from sign-off's, is missing or cannot be read (a SPEF that does not
+exist fails every session). The figures above come from r12e's database (SHA-256 80cea244) in a run of
+6 minutes:
+
+.. code-block:: sh
+
+   make clock-transition ECO_WORK=<folder of the ECO run> CLOCK_TRANSITION_SIGNOFF=<its sign-off run>
+
+The same command times each release's ECO database, and its figures replace those above together with the
+name of the run.
+
 Resets
 ------
 
