@@ -197,4 +197,8 @@ handoff-selftest:
 	! python3 scripts/handoff/ir_report.py --odb $(HANDOFF_ODB) --signoff $(handoff_bad)/signoff \
 	  --output $(handoff_bad)/ir_drop.rpt > $(handoff_bad)/ir.log 2>&1
 	grep "handoff ir: FAIL, the sign-off run in .* did not read" $(handoff_bad)/ir.log
+	@echo "self-test: a view whose setup arc differs from the timer's without derates"
+	! HANDOFF_VIEW=$(handoff_good)/lib/$(handoff_design)_slow.lib HANDOFF_BAD_VIEW=$(handoff_bad)/derate_slow.lib \
+	  openroad -no_init -exit scripts/handoff/derate_bad_input.tcl > $(handoff_bad)/derate.log 2>&1
+	grep -F "s_pix_tdata[0]} clk setup_rising rise is" $(handoff_bad)/derate.log | grep "ERROR [A-Z]*-0044"
 	@echo "self-test: every check of the views fails on its bad input"

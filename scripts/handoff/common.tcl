@@ -24,7 +24,9 @@ proc check_propagated {} {
 }
 
 # Port registers are those on a path from an input or to an output. The table gives, for each clock, the
-# earliest early arrival, the mean of early and late, and the latest late arrival of their clock pins.
+# earliest early arrival, the mean of early and late, and the latest late arrival of their clock pins. The port
+# budgets count from another mean, over every register of the clock, so that figure is given beside them
+# (reference) as the sign-off procedure that the SDC calls computes it.
 proc write_port_arrivals {file label} {
   set registers {}
   foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1 \
@@ -59,8 +61,13 @@ proc write_port_arrivals {file label} {
     utl::error HND 4 "no port register has a clock"
   }
 
+  if {[info commands mean_clock_arrival] eq ""} {
+    utl::error HND 5 "the SDC did not load the sign-off clock-arrival procedures"
+  }
+
   set stream [open $file w]
-  puts $stream [format "%-18s %-8s %9s %9s %9s %9s %9s" corner clock registers earliest mean latest spread]
+  puts $stream [format "%-18s %-8s %9s %9s %9s %9s %9s %9s" corner clock registers earliest mean latest spread \
+    reference]
   foreach clock [lsort [dict keys $arrivals]] {
     set pairs [dict get $arrivals $clock]
     set earliest [tcl::mathfunc::min {*}[lmap pair $pairs {lindex $pair 0}]]
@@ -69,8 +76,12 @@ proc write_port_arrivals {file label} {
     foreach pair $pairs {
       set sum [expr {$sum + ([lindex $pair 0] + [lindex $pair 1]) / 2.0}]
     }
-    puts $stream [format "%-18s %-8s %9d %9.1f %9.1f %9.1f %9.1f" $label $clock [llength $pairs] $earliest \
-      [expr {$sum / [llength $pairs]}] $latest [expr {$latest - $earliest}]]
+    set reference [mean_clock_arrival $clock]
+    if {$reference <= 0} {
+      utl::error HND 6 "no mean arrival of $clock over its registers"
+    }
+    puts $stream [format "%-18s %-8s %9d %9.1f %9.1f %9.1f %9.1f %9.1f" $label $clock [llength $pairs] $earliest \
+      [expr {$sum / [llength $pairs]}] $latest [expr {$latest - $earliest}] $reference]
   }
   close $stream
   puts [exec cat $file]
@@ -104,4 +115,129 @@ proc mend_liberty {file area voltage} {
   set stream [open $file w]
   puts -nonewline $stream $text
   close $stream
+}
+
+# The arcs that write_timing_model would give if it applied the SDC's derates, which it leaves out: each
+# input's worst setup and hold margin against its clock pin, each output's latest clock-to-output arrival, and
+# the earliest and latest clock arrival at the registers. Inputs must count from the clock edge (no reference
+# pin) and every clock uncertainty must be zero.
+proc view_arcs {} {
+  set arcs {}
+  foreach port [all_inputs -no_clocks] {
+    foreach rf {rise fall} {
+      foreach {side type} {max setup_rising min hold_rising} {
+        foreach path [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+          if {[get_property [get_property $path endpoint] is_port]} {
+            utl::error HND 41 "[get_full_name $port] reaches an output, which the view has no arc for"
+          }
+          set clock [get_property $path endpoint_clock]
+          if {[get_name [get_property $path startpoint_clock]] ne [get_name $clock]} {
+            utl::error HND 42 "[get_full_name $port] is timed against [get_name $clock], not its own clock"
+          }
+          set start [get_property [lindex [get_property $path points] 0] arrival]
+          set slack [get_property $path slack]
+          if {$side eq "max"} {
+            set value [expr {[get_property $clock period] - $slack - $start}]
+          } else {
+            set value [expr {$start - $slack}]
+          }
+          dict lappend arcs [list [get_full_name $port] [get_name $clock] $type $rf] $value
+        }
+      }
+    }
+  }
+
+  foreach port [all_outputs] {
+    foreach rf {rise fall} {
+      foreach path [find_timing_paths -${rf}_to $port -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        set clock [get_name [get_property $path startpoint_clock]]
+        set value [get_property [lindex [get_property $path points] end] arrival]
+        dict lappend arcs [list [get_full_name $port] $clock rising_edge $rf] $value
+      }
+    }
+  }
+
+  foreach clock [all_clocks] {
+    set fall [sta::time_sta_ui [$clock time fall]]
+    set sinks {}
+    foreach pin [all_registers -clock_pins] {
+      if {[get_name $clock] in [lmap other [get_property $pin clocks] {get_name $other}]} {
+        lappend sinks $pin
+      }
+    }
+    foreach {type side function} {min_clock_tree_path min min max_clock_tree_path max max} {
+      foreach rf {rise fall} {
+        set shift [expr {$rf eq "rise" ? 0.0 : $fall}]
+        set times [lmap pin $sinks {expr {[get_property $pin arrival_${side}_$rf] - $shift}}]
+        dict lappend arcs [list [get_name $clock] [get_name $clock] $type $rf] [tcl::mathfunc::$function {*}$times]
+      }
+    }
+  }
+
+  return [dict map {key values} $arcs {tcl::mathfunc::max {*}$values}]
+}
+
+# Every setup, hold and clock-tree arc of the view takes its derated value, after its value without derates
+# is found equal to what write_timing_model wrote. Output tables are scaled by the ratio of the two arrivals.
+proc derate_liberty {file derated nominal} {
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+
+  set used {}
+  set output {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("(.+)"\) \{} $line -> pin]} {
+      set related $pin
+    }
+    regexp {^\s*related_pin : "(.+)";} $line -> related
+    regexp {^\s*timing_type : (\w+);} $line -> type
+    regexp {^\s*(rise|fall|cell_rise|cell_fall)(_constraint|_transition)?\(} $line -> group suffix
+    if {[regexp {^(\s*)values\("(.*)"\);$} $line -> indent values] && $suffix ne "_transition"} {
+      set key [list $pin $related $type [string map {cell_ ""} $group]]
+      if {![dict exists $derated $key] || ![dict exists $nominal $key]} {
+        utl::error HND 43 "$file: no derated arc for $key"
+      }
+      dict set used $key 1
+      set values [split [string map {" " ""} $values] ,]
+      if {$type eq "rising_edge"} {
+        set ratio [expr {[dict get $derated $key] / [dict get $nominal $key]}]
+        set values [lmap value $values {format %.5f [expr {$value * $ratio}]}]
+      } else {
+        if {[llength $values] != 1 || abs([lindex $values 0] - [dict get $nominal $key]) > 0.05} {
+          utl::error HND 44 "$file: $key is $values, but the timer gives [dict get $nominal $key] without derates"
+        }
+        set values [list [format %.5f [dict get $derated $key]]]
+      }
+      set line "${indent}values(\"[join $values ,]\");"
+    }
+    lappend output $line
+  }
+  if {[dict size $used] != [dict size $derated]} {
+    utl::error HND 45 "$file: [expr {[dict size $derated] - [dict size $used]}] timed arcs are missing from the view"
+  }
+
+  set stream [open $file w]
+  puts -nonewline $stream [join $output \n]
+  close $stream
+  return [dict size $used]
+}
+
+# the first value of every setup, hold, clock-tree and clock-to-output arc in a view
+proc view_values {file} {
+  set stream [open $file]
+  set values {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*pin\("(.+)"\) \{} $line -> pin]} {
+      set related $pin
+    }
+    regexp {^\s*related_pin : "(.+)";} $line -> related
+    regexp {^\s*timing_type : (\w+);} $line -> type
+    regexp {^\s*(rise|fall|cell_rise|cell_fall)(_constraint|_transition)?\(} $line -> group suffix
+    if {[regexp {^\s*values\("([^,"]*)} $line -> value] && $suffix ne "_transition"} {
+      dict set values [list $pin $related $type [string map {cell_ ""} $group]] $value
+    }
+  }
+  close $stream
+  return $values
 }

@@ -18,14 +18,29 @@ write_spef $spef
 read_spef $spef
 
 # The model is written from a copy of the functional SDC without set_driving_cell, because write_timing_model
-# adds the clock port's driver into every arc, and the SoC's own timer adds the real one.
-set ::clock_tree_built 1
+# adds the clock port's driver into every arc, and the SoC's own timer adds the real one. The SDC is read as
+# before the tree, so that its input delays count from the clock edge rather than from a reference pin, which
+# the derated arcs below need. No arc of the view depends on the input and output delays.
+set ::clock_tree_built 0
 read_sdc $::env(HANDOFF_MODEL_SDC)
+set_propagated_clock [all_clocks]
 check_propagated
-set view $output/lib/$::env(HANDOFF_DESIGN)_$corner.lib
-write_timing_model -library_name $::env(HANDOFF_DESIGN)_$corner -cell_name $::env(HANDOFF_DESIGN) $view
-set die [[ord::get_db_block] getDieArea]
-mend_liberty $view [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}] $::env(HANDOFF_VOLTAGE)
 
 # clock arrival at the port registers, measured from an ideal edge at the clock pins
 write_port_arrivals $output/reports/clock_arrival_$corner.model.txt "$corner model"
+
+# derates
+# write_timing_model leaves out set_timing_derate (r12: the view of an SDC without derates was identical), so
+# the view showed 13 to 53 ps of slack at the inputs that the block does not have at the slow corner. Each arc
+# is timed with the derates and without them before the model is written, because output arrivals timed after
+# write_timing_model came out wrong on r12.
+set_clock_uncertainty 0 [all_clocks]
+set derated [view_arcs]
+unset_timing_derate
+set nominal [view_arcs]
+
+set view $output/lib/$::env(HANDOFF_DESIGN)_$corner.lib
+write_timing_model -library_name $::env(HANDOFF_DESIGN)_$corner -cell_name $::env(HANDOFF_DESIGN) $view
+puts "handoff views: [derate_liberty $view $derated $nominal] arcs derated"
+set die [[ord::get_db_block] getDieArea]
+mend_liberty $view [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}] $::env(HANDOFF_VOLTAGE)
