@@ -666,6 +666,142 @@ netlist's ports. Each Liberty view is read back by OpenSTA and held to the abstr
 timed pin, to its corner's supply, and to arcs that are faster at each faster corner. The layout must have
 one top cell that fills the abstract's outline.
 
+Clock arrival in the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean arrival of each clock over all of its registers, memories left out, as the
+sign-off procedures that the SDC calls compute it. In r12 these are 7,238 ``clk`` and 1,286 ``cfg_clk``
+registers. The port registers of `Insertion delay`_ are a subset of them, and their mean is a different figure.
+The hand-off's clock arrival report gives both, the mean over all registers in its ``reference`` column.
+
+.. list-table:: Mean ``clk`` arrival (r12, ps)
+   :header-rows: 1
+
+   * - Corner
+     - All registers, sign-off's driver
+     - All registers, ideal edge
+     - Port registers, sign-off's driver
+     - Port registers, ideal edge
+   * - slow
+     - 241.1
+     - 228.4
+     - 235.9
+     - 223.2
+   * - typical
+     - 191.5
+     - 184.0
+     - 187.1
+     - 179.6
+   * - fast
+     - 166.6
+     - 161.5
+     - 162.6
+     - 157.6
+
+The 352 ``clk`` port registers of r12 arrive 4.0 to 5.2 ps before the mean of all ``clk`` registers, which is
+why the hand-off's functional session gave 235.9 ps where sign-off gives 241.1 ps. Sign-off's
+``BUFx8_ASAP7_75t_L`` on the clock pin delays both means alike, by 12.7 ps at the slow corner and 5.1 ps at the
+fast corner. The ``cfg_clk`` port registers are 1,284 of its 1,286 registers, and both means agree within
+0.1 ps. The views have an ideal edge at the pins, and the SoC's timer adds its own driver.
+
+The port registers include the ends of the scan chains. Each of the 14 ``clk`` chains has its first register on
+a path from ``scan_in`` and its last on a path to ``scan_out``. These 28 registers join the 328 on functional
+port paths, and a chain end that is one of those is counted once. Chains are ordered by placement, so the count
+can change between layouts of the same netlist. In r11 no chain ended on a functional port register, which gave
+356. In r12 four do, which gives 352.
+
+.. list-table:: Chain ends on functional port paths (r12)
+   :header-rows: 1
+
+   * - Scan port
+     - Register
+     - Functional port
+   * - ``scan_in[0]``
+     - ``u_pixel_pipe.u_pixel_input.codes[27]``
+     - ``s_pix_tdata[29]``
+   * - ``scan_in[1]``
+     - ``u_pixel_pipe.u_pixel_input.codes[18]``
+     - ``s_pix_tdata[6]``
+   * - ``scan_out[10]``
+     - ``u_template_loader.bank_write_data[30]``
+     - ``s_grain_tdata[30]``
+   * - ``scan_out[11]``
+     - ``u_template_loader.bank_write_data[39]``
+     - ``s_grain_tdata[39]``
+
+The 328 functional port registers are the same in both runs. Their mean arrival at the slow corner with
+sign-off's driver moved from 244.3 ps in r11 to 235.4 ps in r12, while the mean over all registers stayed at
+241.3 and 241.1 ps.
+
+The views carry no budget and no reference arrival. Their setup and hold arcs are the block's own margins from
+each input to the clock pin, and a view written with every budget moved by 100 ps and no reference pin was
+identical. The SoC sets its budgets from the mean over all registers above and times the ports from the arcs.
+
+``write_timing_model`` leaves out ``set_timing_derate``. The hand-off therefore times every setup, hold and
+clock-tree arc again with the SDC's derates and writes that value, and scales each clock-to-output table by the
+ratio of its latest arrival with and without derates. It stops unless each setup, hold and clock-tree arc, timed
+without derates, equals what ``write_timing_model`` wrote. The views of release 1.0 were written before this and
+have no derates. The ``clk`` clock-tree arcs now span 177.5 to 275.1 ps at the slow corner, 143.2 to 221.4 ps at
+the typical corner and 124.9 to 197.3 ps at the fast corner.
+
+The table compares each view with the block. Every port of r12 was timed twice with sign-off's drivers, loads and
+budgets, once on the extracted block and once through one instance of the view in a top netlist, and the
+figures are the range over all ports of the view's slack less the block's. A positive figure is slack that the
+view shows and the block does not have.
+
+.. list-table:: Slack through the view less slack on the block (r12, ps)
+   :header-rows: 1
+
+   * - Corner
+     - Views
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - slow
+     - release 1.0
+     - 14.5 to 53.3
+     - 13.3 to 23.5
+     - 5.2 to 19.1
+     - 37.8 to 143.4
+   * - slow
+     - derated
+     - -1.4 to 4.1
+     - -2.7 to 2.4
+     - -12.5 to -9.1
+     - 56.5 to 170.3
+   * - typical
+     - release 1.0
+     - 12.3 to 38.2
+     - 9.2 to 17.5
+     - 4.1 to 14.0
+     - 29.2 to 106.9
+   * - typical
+     - derated
+     - -1.3 to 3.6
+     - -2.6 to 1.7
+     - -9.3 to -6.6
+     - 42.7 to 127.1
+   * - fast
+     - release 1.0
+     - 10.4 to 29.9
+     - 7.3 to 14.6
+     - 4.2 to 11.7
+     - 23.4 to 87.0
+   * - fast
+     - derated
+     - -1.3 to 2.8
+     - -2.4 to 1.4
+     - -7.3 to -4.3
+     - 34.8 to 103.6
+
+With the derated views the SoC must keep 4.1 ps of setup and 2.4 ps of hold at the block's inputs at the slow
+corner, 3.6 and 1.7 ps at the typical corner and 2.8 and 1.4 ps at the fast corner. These remain from the drivers,
+whose transition and load at each pin the views reduce to an ideal edge and a pin capacitance. Setup at the
+outputs reads 4 to 13 ps worse than the block's. Each output has one clock-to-output arc, which is its latest
+path, so hold at the outputs must not be judged from the views. Sign-off holds every output to its minimum delay
+of 0 ps from the mean arrival over all registers, and the SoC meets hold at the outputs by its budget.
+
 Current database
 ----------------
 
