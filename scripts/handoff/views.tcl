@@ -26,21 +26,23 @@ read_sdc $::env(HANDOFF_MODEL_SDC)
 set_propagated_clock [all_clocks]
 check_propagated
 
+# The model is written before anything else is timed in the session. After a timing update its clock-to-output
+# arcs came out 12 to 15 ps later than the timer's arrival at the same load (r12, and so in the views of release
+# 1.0, whose SDC timed the tree to find the reference pins).
+set view $output/lib/$::env(HANDOFF_DESIGN)_$corner.lib
+write_timing_model -library_name $::env(HANDOFF_DESIGN)_$corner -cell_name $::env(HANDOFF_DESIGN) $view
+
 # clock arrival at the port registers, measured from an ideal edge at the clock pins
 write_port_arrivals $output/reports/clock_arrival_$corner.model.txt "$corner model"
 
 # derates
 # write_timing_model leaves out set_timing_derate (r12: the view of an SDC without derates was identical), so
 # the view showed 13 to 53 ps of slack at the inputs that the block does not have at the slow corner. Each arc
-# is timed with the derates and without them before the model is written, because output arrivals timed after
-# write_timing_model came out wrong on r12.
+# is timed again with the derates and without them.
 set_clock_uncertainty 0 [all_clocks]
 set derated [view_arcs]
 unset_timing_derate
 set nominal [view_arcs]
-
-set view $output/lib/$::env(HANDOFF_DESIGN)_$corner.lib
-write_timing_model -library_name $::env(HANDOFF_DESIGN)_$corner -cell_name $::env(HANDOFF_DESIGN) $view
 puts "handoff views: [derate_liberty $view $derated $nominal] arcs derated"
 set die [[ord::get_db_block] getDieArea]
 mend_liberty $view [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}] $::env(HANDOFF_VOLTAGE)
