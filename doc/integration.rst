@@ -734,15 +734,16 @@ sign-off's driver moved from 244.3 ps in r11 to 235.4 ps in r12, while the mean 
 241.3 and 241.1 ps.
 
 The views carry no budget and no reference arrival. Their setup and hold arcs are the block's own margins from
-each input to the clock pin, and a view written with every budget moved by 100 ps and no reference pin was
-identical. The SoC sets its budgets from the mean over all registers above and times the ports from the arcs.
+each input to the clock pin, and a view written with every budget moved by 100 ps was identical. The SoC sets its
+budgets from the mean over all registers above and times the ports from the arcs.
 
 ``write_timing_model`` leaves out ``set_timing_derate``. The hand-off therefore times every setup, hold and
 clock-tree arc again with the SDC's derates and writes that value, and scales each clock-to-output table by the
 ratio of its latest arrival with and without derates. It stops unless each setup, hold and clock-tree arc, timed
-without derates, equals what ``write_timing_model`` wrote. The views of release 1.0 were written before this and
-have no derates. The ``clk`` clock-tree arcs now span 177.5 to 275.1 ps at the slow corner, 143.2 to 221.4 ps at
-the typical corner and 124.9 to 197.3 ps at the fast corner.
+without derates, equals what ``write_timing_model`` wrote. The model is written before anything else is timed in
+its session, because after a timing update its clock-to-output arcs came out 12 to 15 ps later than the timer's
+arrival. The views of release 1.0 have both faults. The ``clk`` clock-tree arcs now span 177.5 to 275.1 ps at the
+slow corner, 143.2 to 221.4 ps at the typical corner and 124.9 to 197.3 ps at the fast corner.
 
 The table compares each view with the block. Every port of r12 was timed twice with sign-off's drivers, loads and
 budgets, once on the extracted block and once through one instance of the view in a top netlist, and the
@@ -768,8 +769,8 @@ view shows and the block does not have.
      - derated
      - -1.4 to 4.1
      - -2.7 to 2.4
-     - -12.5 to -9.1
-     - 56.5 to 170.3
+     - 2.5 to 16.4
+     - 40.6 to 154.9
    * - typical
      - release 1.0
      - 12.3 to 38.2
@@ -780,8 +781,8 @@ view shows and the block does not have.
      - derated
      - -1.3 to 3.6
      - -2.6 to 1.7
-     - -9.3 to -6.6
-     - 42.7 to 127.1
+     - 0.6 to 17.4
+     - 26.9 to 116.8
    * - fast
      - release 1.0
      - 10.4 to 29.9
@@ -792,15 +793,17 @@ view shows and the block does not have.
      - derated
      - -1.3 to 2.8
      - -2.4 to 1.4
-     - -7.3 to -4.3
-     - 34.8 to 103.6
+     - -0.1 to 18.2
+     - 19.2 to 96.1
 
 With the derated views the SoC must keep 4.1 ps of setup and 2.4 ps of hold at the block's inputs at the slow
 corner, 3.6 and 1.7 ps at the typical corner and 2.8 and 1.4 ps at the fast corner. These remain from the drivers,
 whose transition and load at each pin the views reduce to an ideal edge and a pin capacitance. Setup at the
-outputs reads 4 to 13 ps worse than the block's. Each output has one clock-to-output arc, which is its latest
-path, so hold at the outputs must not be judged from the views. Sign-off holds every output to its minimum delay
-of 0 ps from the mean arrival over all registers, and the SoC meets hold at the outputs by its budget.
+functional outputs needs 4.4, 3.3 and 2.7 ps at the slow, typical and fast corners. The scan outputs need up to
+18.2 ps, most at ``scan_out[15]``, whose port is reached over a long wire that the view's tables understate. Each
+output has one clock-to-output arc, which is its latest path, so hold at the outputs must not be judged from the
+views. Sign-off holds every output to its minimum delay of 0 ps from the mean arrival over all registers, and the
+SoC meets hold at the outputs by its budget.
 
 Current database
 ----------------
