@@ -201,4 +201,72 @@ handoff-selftest:
 	! HANDOFF_VIEW=$(handoff_good)/lib/$(handoff_design)_slow.lib HANDOFF_BAD_VIEW=$(handoff_bad)/derate_slow.lib \
 	  openroad -no_init -exit scripts/handoff/derate_bad_input.tcl > $(handoff_bad)/derate.log 2>&1
 	grep -F "s_pix_tdata[0]} clk setup_rising rise is" $(handoff_bad)/derate.log | grep "ERROR [A-Z]*-0044"
+
+	@echo "self-test: port slacks of a view without an arc at cfg_irq, and with an unparsed line"
+	printf 'corner slow\nreference clk 241.1\nport rst_n input 90.0 40.0\nport cfg_irq output 60.0 70.0\nend\n' \
+	  > $(handoff_bad)/compare_block.txt
+	sed 's/^port cfg_irq output .*/port cfg_irq output none none/' $(handoff_bad)/compare_block.txt \
+	  > $(handoff_bad)/compare_view.txt
+	! python3 scripts/handoff/compare.py report --level $(handoff_design) --corner slow \
+	  --block $(handoff_bad)/compare_block.txt --view $(handoff_bad)/compare_view.txt \
+	  --output $(handoff_bad)/compare.rpt > $(handoff_bad)/compare.log 2>&1
+	grep "handoff compare: port cfg_irq has no figure for view setup, view hold" $(handoff_bad)/compare.log
+	grep -x "handoff compare: FAIL" $(handoff_bad)/compare.log
+	sed 's/^port rst_n input 90.0 40.0/port rst_n input 90.0 ps 40.0/' $(handoff_bad)/compare_block.txt \
+	  > $(handoff_bad)/compare_view.txt
+	! python3 scripts/handoff/compare.py report --level $(handoff_design) --corner slow \
+	  --block $(handoff_bad)/compare_block.txt --view $(handoff_bad)/compare_view.txt \
+	  --output $(handoff_bad)/compare.rpt > $(handoff_bad)/compare.log 2>&1
+	grep "handoff compare: .*compare_view.txt:3: unparsed line: port rst_n input 90.0 ps 40.0" $(handoff_bad)/compare.log
+	test ! -e $(handoff_bad)/compare.rpt
 	@echo "self-test: every check of the views fails on its bad input"
+
+# Each view is timed at the ports through one instance in a top netlist and compared with the extracted block,
+# with the same drivers, loads and budgets. The budgets count from the block's mean clock arrival in both.
+compare_level = $(or $(LEVEL),$(handoff_design))
+COMPARE_VIEWS ?= $(HANDOFF_DIR)/$(compare_level)
+COMPARE_ODB ?= $(if $(filter $(handoff_design)_eco,$(compare_level)),$(ECO_ODB),$(HANDOFF_ODB))
+COMPARE_OUTPUT ?= $(COMPARE_VIEWS)
+COMPARE_CORNERS ?= slow typical fast
+
+compare_work = $(COMPARE_OUTPUT)/work
+compare_known = $(foreach corner,$(handoff_corners),$(call handoff_field,$(corner),1))
+compare_unknown = $(filter-out $(compare_known),$(COMPARE_CORNERS))
+compare_run = $(1) > $(COMPARE_OUTPUT)/logs/$(2).log 2>&1 || \
+  { tail -20 $(COMPARE_OUTPUT)/logs/$(2).log; echo "handoff compare: FAIL in $(2), see $(COMPARE_OUTPUT)/logs/$(2).log"; exit 1; }
+
+# one session of the block and one of the view at each corner
+define handoff_compare
+@echo "handoff compare $(compare_level): $(1) corner"
+@$(foreach file,$(COMPARE_VIEWS)/lib/$(handoff_design)_$(1).lib $(COMPARE_VIEWS)/spef/$(handoff_design)_$(1).spef,\
+  test -r $(file) || { echo "handoff compare: FAIL, cannot read $(file)"; exit 1; };)
+@$(call compare_run,COMPARE_CORNER=$(1) COMPARE_ODB=$(COMPARE_ODB) \
+  COMPARE_SPEF=$(COMPARE_VIEWS)/spef/$(handoff_design)_$(1).spef COMPARE_SDC=$(compare_work)/compare_func.sdc \
+  COMPARE_LIBERTY="$(call handoff_liberty,$(call handoff_field,$(filter $(1):%,$(handoff_corners)),2))" \
+  COMPARE_OUTPUT=$(compare_work)/compare_block_$(1).txt \
+  $(handoff_openroad) scripts/handoff/compare.tcl,compare_block_$(1))
+@$(call compare_run,COMPARE_CORNER=$(1) COMPARE_VIEW=$(COMPARE_VIEWS)/lib/$(handoff_design)_$(1).lib \
+  COMPARE_TOP=$(compare_work)/compare_top.v COMPARE_DESIGN=$(handoff_design) \
+  COMPARE_BLOCK=$(compare_work)/compare_block_$(1).txt COMPARE_SDC=$(compare_work)/compare_func.sdc \
+  COMPARE_LIBERTY="$(call handoff_liberty,$(call handoff_field,$(filter $(1):%,$(handoff_corners)),2))" \
+  COMPARE_OUTPUT=$(compare_work)/compare_view_$(1).txt \
+  env -u FLOW_SCAN_EN_FREE -u FLOW_PORT_HOLD_MARGIN sta -no_init -exit scripts/handoff/compare.tcl,compare_view_$(1))
+@python3 scripts/handoff/compare.py report --level $(compare_level) --corner $(1) \
+  --block $(compare_work)/compare_block_$(1).txt --view $(compare_work)/compare_view_$(1).txt \
+  --untimed $(handoff_untimed) --output $(COMPARE_OUTPUT)/reports/view_compare_$(1).rpt
+endef
+
+.PHONY: handoff-compare
+
+handoff-compare:
+	@test -r $(COMPARE_ODB) || { echo "handoff compare: FAIL, cannot read the database $(COMPARE_ODB)"; exit 1; }
+	@test -r $(COMPARE_VIEWS)/verilog/$(handoff_design).v || \
+	  { echo "handoff compare: FAIL, cannot read $(COMPARE_VIEWS)/verilog/$(handoff_design).v"; exit 1; }
+	@test -n "$(strip $(COMPARE_CORNERS))" -a -z "$(compare_unknown)" || \
+	  { echo "handoff compare: FAIL, the corners must be some of $(compare_known), not '$(COMPARE_CORNERS)'"; exit 1; }
+	mkdir -p $(addprefix $(COMPARE_OUTPUT)/,reports logs work)
+	rm -f $(compare_work)/compare_* $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_OUTPUT)/reports/view_compare_$(corner).rpt)
+	@python3 scripts/handoff/compare.py sdc --sdc constraints/func.sdc --output $(compare_work)/compare_func.sdc
+	@python3 scripts/handoff/compare.py top --verilog $(COMPARE_VIEWS)/verilog/$(handoff_design).v \
+	  --design $(handoff_design) --output $(compare_work)/compare_top.v
+	$(foreach corner,$(COMPARE_CORNERS),$(call handoff_compare,$(corner))$(handoff_newline))
