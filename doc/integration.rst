@@ -284,13 +284,14 @@ bounds set at the fast corner. The shift mode leaves at least as much room. The 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The port budgets below count from the mean arrival of the clock at the block's registers. The SoC's registers
-at the other end of a port path are therefore clocked best at that same time, which means that the SoC's tree
-reaches the clock pin of each copy earlier than those registers by the block's insertion delay, the mean in the
-table below. The Liberty views carry the insertion delay from the pin as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, whose figures ``write_timing_model`` takes over all the clock's sinks.
+The port budgets below count from the mean arrival of each clock over every register of the block, memories
+left out. The SoC's registers at the other end of a port path are therefore clocked best at that time, so the
+SoC's tree reaches the clock pin of each copy earlier than those registers by that mean, which is given in the
+second table below. The Liberty views carry the insertion delay from the pin as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, which ``write_timing_model`` takes as the earliest and latest arrival over all the
+clock's sinks.
 
-.. list-table:: Insertion delay from the clock pins (r12, ps)
+.. list-table:: Insertion delay from an ideal edge at the clock pins (r12, views rebuilt at 062240f, ps)
    :header-rows: 1
 
    * - Corner
@@ -301,58 +302,75 @@ table below. The Liberty views carry the insertion delay from the pin as ``min_c
      - Port registers, latest
    * - slow
      - ``clk``
-     - 186.8 to 262.0
+     - 177.5 to 275.1
      - 177.5
      - 223.2
      - 266.9
    * - slow
      - ``cfg_clk``
-     - 208.3 to 247.9
+     - 197.9 to 260.3
      - 197.9
      - 235.4
      - 260.3
    * - typical
      - ``clk``
-     - 150.8 to 210.9
+     - 143.2 to 221.4
      - 143.3
      - 179.6
      - 217.9
    * - typical
      - ``cfg_clk``
-     - 162.6 to 193.9
+     - 154.5 to 203.6
      - 154.5
      - 183.7
      - 203.6
    * - fast
      - ``clk``
-     - 131.4 to 187.9
+     - 124.9 to 197.3
      - 125.0
      - 157.6
      - 194.4
    * - fast
      - ``cfg_clk``
-     - 139.8 to 166.4
+     - 132.9 to 174.7
      - 132.9
      - 157.1
      - 174.7
 
-The port registers are the 352 ``clk`` registers and 1,284 ``cfg_clk`` registers on a path from an input or to an
-output. Their arrivals above are measured from an ideal edge at the pin, as in the views. Sign-off drives the
-clock pins with a ``BUFx8_ASAP7_75t_L``, and with that driver the mean arrival at the port registers of each
-clock is as below. The SoC's own driver takes the place of that buffer.
+The arcs above are those of the derated views, which the hand-off writes from release 1.1 on (see `Clock arrival
+in the views`_). Release 1.0's views carry these arcs without the SDC's derates, so their range is narrower
+(r12: 186.8 to 262.0 ps for ``clk`` at the slow corner). The port registers are the 352 ``clk`` registers and
+1,284 ``cfg_clk`` registers on a path from an input or to an output. Like the arcs, their arrivals are measured
+from an ideal edge at the pin with the SDC's derates.
 
-.. list-table:: Mean clock arrival at the port registers, with sign-off's driver (r12, ps)
+Sign-off drives the clock pins with a ``BUFx8_ASAP7_75t_L``. The means below are taken with that driver, over
+every register of the clock and over its port registers. The SoC's own driver takes the place of that buffer.
+
+.. list-table:: Mean clock arrival with sign-off's driver (r12, ps)
    :header-rows: 1
 
    * - Clock
+     - Registers
      - slow
      - typical
      - fast
    * - ``clk``
+     - every register, the budgets' reference
      - 241.1
      - 191.5
      - 166.6
+   * - ``clk``
+     - port registers
+     - 235.9
+     - 187.1
+     - 162.6
    * - ``cfg_clk``
+     - every register, the budgets' reference
+     - 238.7
+     - 186.0
+     - 158.8
+   * - ``cfg_clk``
+     - port registers
      - 238.7
      - 186.0
      - 158.8
