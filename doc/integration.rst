@@ -687,40 +687,18 @@ one top cell that fills the abstract's outline.
 Clock arrival in the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port budgets count from the mean arrival of each clock over all of its registers, memories left out, as the
-sign-off procedures that the SDC calls compute it. In r12 these are 7,238 ``clk`` and 1,286 ``cfg_clk``
-registers. The port registers of `Insertion delay`_ are a subset of them, and their mean is a different figure.
-The hand-off's clock arrival report gives both, the mean over all registers in its ``reference`` column.
+The views carry no budget and no reference arrival. Their setup and hold arcs are the block's own margins from
+each input to the clock pin, counted from an ideal edge at the pin, and a view written with every budget moved by
+100 ps was identical. The SoC sets its budgets from the mean over every register in `Insertion delay`_, times
+the ports from the arcs and adds its own clock driver.
 
-.. list-table:: Mean ``clk`` arrival (r12, ps)
-   :header-rows: 1
-
-   * - Corner
-     - All registers, sign-off's driver
-     - All registers, ideal edge
-     - Port registers, sign-off's driver
-     - Port registers, ideal edge
-   * - slow
-     - 241.1
-     - 228.4
-     - 235.9
-     - 223.2
-   * - typical
-     - 191.5
-     - 184.0
-     - 187.1
-     - 179.6
-   * - fast
-     - 166.6
-     - 161.5
-     - 162.6
-     - 157.6
-
-The 352 ``clk`` port registers of r12 arrive 4.0 to 5.2 ps before the mean of all ``clk`` registers, which is
-why the hand-off's functional session gave 235.9 ps where sign-off gives 241.1 ps. Sign-off's
-``BUFx8_ASAP7_75t_L`` on the clock pin delays both means alike, by 12.7 ps at the slow corner and 5.1 ps at the
-fast corner. The ``cfg_clk`` port registers are 1,284 of its 1,286 registers, and both means agree within
-0.1 ps. The views have an ideal edge at the pins, and the SoC's timer adds its own driver.
+The mean over every register is computed by the sign-off procedures that the SDC calls, over 7,238 ``clk`` and
+1,286 ``cfg_clk`` registers in r12. The port registers are a subset of them, and the hand-off's clock arrival
+report gives both means, the one over every register in its ``reference`` column. The 352 ``clk`` port
+registers of r12 arrive 4.0 to 5.2 ps before the mean of all ``clk`` registers, so the hand-off's functional
+session reports a lower mean than sign-off's. Sign-off's ``BUFx8_ASAP7_75t_L`` on the clock pin delays both
+means alike, by 12.7 ps at the slow corner and 5.1 ps at the fast corner. The ``cfg_clk`` port registers are
+1,284 of its 1,286 registers, and both means agree within 0.1 ps.
 
 The port registers include the ends of the scan chains. Each of the 14 ``clk`` chains has its first register on
 a path from ``scan_in`` and its last on a path to ``scan_out``. These 28 registers join the 328 on functional
@@ -751,77 +729,108 @@ The 328 functional port registers are the same in both runs. Their mean arrival 
 sign-off's driver moved from 244.3 ps in r11 to 235.4 ps in r12, while the mean over all registers stayed at
 241.3 and 241.1 ps.
 
-The views carry no budget and no reference arrival. Their setup and hold arcs are the block's own margins from
-each input to the clock pin, and a view written with every budget moved by 100 ps was identical. The SoC sets its
-budgets from the mean over all registers above and times the ports from the arcs.
+``write_timing_model`` leaves out ``set_timing_derate``. From release 1.1 on, the hand-off therefore times every
+setup, hold and clock-tree arc again with the SDC's derates and writes that value, and scales each
+clock-to-output table by the ratio of its latest arrival with and without derates. It stops unless each setup,
+hold and clock-tree arc, timed without derates, equals what ``write_timing_model`` wrote. The model is written
+before anything else is timed in its session, because after a timing update its clock-to-output arcs came out
+12 to 15 ps later than the timer's arrival. The views of release 1.0 have both faults. The derated views below
+are r12's, rebuilt at 062240f, and their clock-tree arcs are given in `Insertion delay`_.
 
-``write_timing_model`` leaves out ``set_timing_derate``. The hand-off therefore times every setup, hold and
-clock-tree arc again with the SDC's derates and writes that value, and scales each clock-to-output table by the
-ratio of its latest arrival with and without derates. It stops unless each setup, hold and clock-tree arc, timed
-without derates, equals what ``write_timing_model`` wrote. The model is written before anything else is timed in
-its session, because after a timing update its clock-to-output arcs came out 12 to 15 ps later than the timer's
-arrival. The views of release 1.0 have both faults. The ``clk`` clock-tree arcs now span 177.5 to 275.1 ps at the
-slow corner, 143.2 to 221.4 ps at the typical corner and 124.9 to 197.3 ps at the fast corner.
-
-The table compares each view with the block. Every port of r12 was timed twice with sign-off's drivers, loads and
-budgets, once on the extracted block and once through one instance of the view in a top netlist, and the
-figures are the range over all ports of the view's slack less the block's. A positive figure is slack that the
-view shows and the block does not have.
+``make handoff-compare`` compares the views of a level with its extracted block. At each corner it times every
+port twice with sign-off's drivers, loads and budgets, once on the block with the hand-off's SPEF and once
+through one instance of the view in a top netlist. It reports the range of the view's slack less the block's
+over the ports of each kind. A positive figure is slack that the view shows and the block does not have. Both
+sessions count the budgets from an ideal edge plus the block's mean arrival over every register, because the
+top netlist has no register to serve as the reference pin.
 
 .. list-table:: Slack through the view less slack on the block (r12, ps)
    :header-rows: 1
 
    * - Corner
-     - Views
-     - Input setup
-     - Input hold
-     - Output setup
-     - Output hold
+     - Ports
+     - Setup, derated views
+     - Hold, derated views
+     - Setup, release 1.0 views
+     - Hold, release 1.0 views
    * - slow
-     - release 1.0
-     - 14.5 to 53.3
-     - 13.3 to 23.5
-     - 5.2 to 19.1
-     - 37.8 to 143.4
-   * - slow
-     - derated
+     - inputs
      - -1.4 to 4.1
      - -2.7 to 2.4
-     - 2.5 to 16.4
-     - 40.6 to 154.9
+     - 14.5 to 53.3
+     - 13.3 to 23.5
+   * - slow
+     - functional outputs
+     - 2.5 to 4.4
+     - 44.6 to 154.9
+     - 5.2 to 19.1
+     - 38.7 to 143.4
+   * - slow
+     - scan outputs
+     - 3.2 to 16.4
+     - 40.6 to 67.3
+     - 6.0 to 15.7
+     - 37.8 to 58.6
    * - typical
-     - release 1.0
+     - inputs
+     - -1.3 to 3.6
+     - -2.6 to 1.7
      - 12.3 to 38.2
      - 9.2 to 17.5
+   * - typical
+     - functional outputs
+     - 0.6 to 3.3
+     - 34.1 to 116.8
      - 4.1 to 14.0
      - 29.2 to 106.9
    * - typical
-     - derated
-     - -1.3 to 3.6
-     - -2.6 to 1.7
-     - 0.6 to 17.4
-     - 26.9 to 116.8
+     - scan outputs
+     - 1.3 to 17.4
+     - 26.9 to 48.8
+     - 4.5 to 12.1
+     - 29.8 to 44.0
    * - fast
-     - release 1.0
+     - inputs
+     - -1.3 to 2.8
+     - -2.4 to 1.4
      - 10.4 to 29.9
      - 7.3 to 14.6
+   * - fast
+     - functional outputs
+     - -0.1 to 2.7
+     - 28.3 to 96.1
      - 4.2 to 11.7
      - 23.4 to 87.0
    * - fast
-     - derated
-     - -1.3 to 2.8
-     - -2.4 to 1.4
-     - -0.1 to 18.2
-     - 19.2 to 96.1
+     - scan outputs
+     - 0.6 to 18.2
+     - 19.2 to 38.5
+     - 4.3 to 11.5
+     - 24.4 to 36.0
 
-With the derated views the SoC must keep 4.1 ps of setup and 2.4 ps of hold at the block's inputs at the slow
-corner, 3.6 and 1.7 ps at the typical corner and 2.8 and 1.4 ps at the fast corner. These remain from the drivers,
-whose transition and load at each pin the views reduce to an ideal edge and a pin capacitance. Setup at the
-functional outputs needs 4.4, 3.3 and 2.7 ps at the slow, typical and fast corners. The scan outputs need up to
-18.2 ps, most at ``scan_out[15]``, whose port is reached over a long wire that the view's tables understate. Each
-output has one clock-to-output arc, which is its latest path, so hold at the outputs must not be judged from the
-views. Sign-off holds every output to its minimum delay of 0 ps from the mean arrival over all registers, and the
-SoC meets hold at the outputs by its budget.
+With the derated views, the SoC keeps the highest setup figure of each row as setup margin at those ports, and
+the highest hold figure of the inputs as hold margin. These remain from the drivers, whose transition and load
+at each pin the views reduce to an ideal edge and a pin capacitance. The scan outputs read most at
+``scan_out[15]``, whose port is reached over a long wire that the view's tables understate. Each output has one
+clock-to-output arc, which is its latest path, so hold at the outputs must not be judged from the views.
+Sign-off holds every output to its minimum delay of 0 ps from the mean arrival over every register, and the SoC
+meets hold at the outputs by its budget.
+
+The figures are of r12's frozen database (SHA-256 beginning ``352fe478``) with its release 1.0 views and with
+the views rebuilt at 062240f, each in a run of about 3.5 minutes for the three corners:
+
+.. code-block:: sh
+
+   make handoff-compare COMPARE_VIEWS=<views folder> COMPARE_ODB=<its database> COMPARE_OUTPUT=<report folder>
+
+``LEVEL`` (``hdr_to_sdr`` by default, or ``hdr_to_sdr_eco``) selects the level's database and its views in
+``build/handoff/LEVEL``, ``COMPARE_VIEWS`` and ``COMPARE_ODB`` name others, and ``COMPARE_CORNERS`` limits the
+corners. Each corner's report is ``reports/view_compare_CORNER.rpt`` under ``COMPARE_OUTPUT``, by default the
+views' folder. The target fails on a missing file, a line of either session that it cannot parse, or a port
+without a figure on either side, except ``scan_en`` and the four tied outputs, which have no arc.
+``make handoff-selftest`` shows the comparison failing on a view session without a figure at ``cfg_irq`` and on
+a line that it cannot parse. The views of each release are compared in the same way, and their figures replace
+those above together with the name of the run.
 
 Current database
 ----------------
