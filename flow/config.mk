@@ -90,18 +90,26 @@ export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 18
 export SETUP_SLACK_MARGIN = 0
 
+# global routing
+# The repair after global routing holds hold to 26 ps on its estimate, so that sign-off reads at least 8 ps at
+# every corner: flat timing at the top reads hold inside a block 4 to 6 ps worse than the block alone, and the
+# SoC cannot repair inside a hard macro. At 18 ps the worst endpoint fell by 13.4 ps from that repair to
+# sign-off's extraction at the fast corner (r12: +4.6 ps), and 12 endpoints ended under 10 ps.
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/pre_global_route.tcl
+export GRT_HOLD_SLACK_MARGIN = 26
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(flow_dir)/pre_final_report.tcl
 # Hold is repaired once more on the extracted database where an endpoint is under 2 ps. The flow's extraction
-# equals sign-off's at every corner (r11: setup +19.2 ps slow, hold +3.7 ps fast, the same in both), and each
-# repair costs a routing of the whole block (69 to 75 minutes at 8 threads). Flat timing at the top reads hold
-# inside a block 4 to 6 ps worse than the block alone, so the block does not hold that margin by itself: the
-# integration manual gives its hold slack. The final stage does not get the route stage's filler list and
-# layers, so they are passed on here.
+# equals sign-off's at every corner (r11: setup +19.2 ps slow, hold +3.7 ps fast, the same in both). A repair
+# routes the whole block again from its guides (66 minutes in r11e); ROUTE_REPAIR_INCREMENTAL = 1 routes only
+# the touched nets and those that the router's markers name, which did not converge on r12's database (r13).
+# The final stage does not get the route stage's filler list and layers, so they are passed on here.
 export ROUTE_REPAIR_TCL = $(flow_dir)/route_repair.tcl
 export ECO_RECORD_TCL = $(flow_dir)/eco/record.tcl
 export ECO_ROUTE_TCL = $(flow_dir)/eco/route.tcl
 export ROUTE_HOLD_MARGIN = 2
+export ROUTE_REPAIR_INCREMENTAL = 0
 export ROUTE_REPAIR_FILL_CELLS = $(FILL_CELLS)
 export ROUTE_REPAIR_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export ROUTE_REPAIR_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)

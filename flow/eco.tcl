@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file dirname [info script]]/eco/record.tcl
+source [file dirname [info script]]/eco/vt_swap.tcl
 source [file dirname [info script]]/kit_replace.tcl
 
 set results $::env(ECO_RESULTS)
@@ -41,7 +42,7 @@ eco::report_slack "frozen, updated kit's extraction"
 log_cmd remove_fillers
 set placement_start [eco::placement]
 set connections_start [eco::connections]
-set wiring_start [eco::wiring]
+eco::write_wiring $results/frozen_wiring.def
 
 # clock tree
 # The flow's repair leaves clock nets alone, and dont_touch on the clock nets keeps it so. The registers keep
@@ -90,28 +91,37 @@ kit_replace::legalize $replaced
 log_cmd global_route -end_incremental -congestion_report_file $reports/congestion_eco_replace.rpt
 
 # Window 2 runs when a cell was replaced, or when the extraction shows a setup or hold miss under the ECO's
-# margins at a corner. Any repair costs a detailed routing of the whole block (75 minutes at 8 threads in r10),
-# so the ECO repairs what the updated kit breaks, not the frozen design's own margin. On r07 the global-routing estimate with the scaled layer RC read setup 20 ps
-# worse at the slow corner than the scaled extraction did (-13.0 against +6.7 ps), and a repair on the
-# estimate alone would reroute the block for a miss that the extraction does not show.
+# margins at a corner once the Vt swaps are in. Any repair routes the block again. On r07 the
+# global-routing estimate with the scaled layer RC read setup 20 ps worse at the slow corner than the scaled
+# extraction did (-13.0 against +6.7 ps), so the misses are judged on the extraction.
 # masters of the tree's cells and sinks after replacement, which repair must keep
 set clock_masters [dict create]
 foreach inst [concat $clock_cells $clock_sinks] {
   dict set clock_masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# setup margin by same-footprint Vt swaps first, which move no wire
+set vt_swaps [eco::vt_swap_setup $::env(ECO_VT_SETUP_MARGIN) $::env(CORNERS)]
+set handle [open $reports/eco_vt_swaps.txt w]
+foreach swap $vt_swaps {
+  puts $handle [join $swap "  "]
+}
+close $handle
+eco::stamp "[llength $vt_swaps] cells swapped from LVT to SLVT for setup"
+
 set replaced_count [expr {[llength [dict get $replaced remastered]] + [llength [dict get $replaced created]] \
   + [llength [dict get $replaced removed]]}]
-set misses {}
+set setup_misses {}
+set hold_misses {}
 foreach corner $::env(CORNERS) {
-  foreach {delay limit} [list max $::env(ECO_SETUP_MARGIN) min $::env(ECO_HOLD_MARGIN)] {
+  foreach {delay limit kind} [list max $::env(ECO_SETUP_MARGIN) setup min $::env(ECO_HOLD_MARGIN) hold] {
     set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
       error "eco: no $delay path at $corner"
     }
     set slack [get_property [lindex $paths 0] slack]
     if {$slack < $limit} {
-      lappend misses [format "%s %s %.1f ps under %s" $corner $delay $slack $limit]
+      lappend ${kind}_misses [format "%s %s %.1f ps under %s" $corner $kind $slack $limit]
     }
   }
 }
@@ -121,6 +131,7 @@ sta::redirect_file_end
 set handle [open $reports/eco_electrical.rpt]
 set electrical [regexp -all -line {\(VIOLATED\)\s*$} [read $handle]]
 close $handle
+set misses [concat $setup_misses $hold_misses]
 if {$electrical > 0} {
   lappend misses "$electrical slew or capacitance misses"
 }
@@ -131,23 +142,27 @@ if {$window2} {
   eco::stamp "window 2 skipped: no cell replaced, setup and hold met on the updated kit's extraction"
 }
 
+log_cmd global_route -start_incremental
 if {$window2} {
-  # parasitics of the updated kit
-  source $::env(ECO_SET_RC)
-  log_cmd estimate_parasitics -global_routing
-  eco::report_slack "after replacement, global routing"
-
-  # window 2: repair as the flow does it after global routing, with the banned masters as dont-use
-  log_cmd global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
   set_dont_use [dict keys [kit_replace::read_banned $::env(ECO_BANNED)]]
   set_dont_use {*DFF* *SDF* *DHL* *DLL* *ICG*}
-  repair_design_helper
-  log_cmd estimate_parasitics -global_routing
-  repair_timing_helper -setup
-  repair_timing_helper -hold
-} else {
-  log_cmd global_route -start_incremental
+
+  # Hold is repaired on the extraction, as the final stage repairs the routed block. On r12's database the
+  # global-routing estimate read the fast corner's worst hold at 18.1 ps where the extraction read 4.8 ps.
+  if {[llength $hold_misses]} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+  }
+
+  # setup, slew and capacitance as the flow repairs them after global routing, with the updated kit's layer RC
+  if {$replaced_count > 0 || [llength $setup_misses] || $electrical > 0} {
+    source $::env(ECO_SET_RC)
+    log_cmd estimate_parasitics -global_routing
+    eco::report_slack "after replacement, global routing"
+    repair_design_helper
+    log_cmd estimate_parasitics -global_routing
+    repair_timing_helper -setup
+  }
 }
 
 # The tree's cells and sinks stay where they are, so that the tree keeps its places and wires.
@@ -174,7 +189,7 @@ foreach net $clock_nets {
 check_placement -verbose
 
 set changes [eco::compare $placement_start [eco::placement]]
-set touched [eco::touched_nets $changes $connections_start]
+set touched [eco::touched_nets $changes $connections_start $placement_start]
 
 # nets whose pins had no access point in an earlier run
 set access_nets $reports/eco_access_nets.txt
@@ -197,11 +212,12 @@ eco::stamp "[llength $touched] nets touched, their wires destroyed"
 log_cmd global_route -end_incremental -congestion_report_file $reports/congestion_eco_repair.rpt
 eco::report_changes $changes $placement_start $kit_classes
 
-# Every net is routed again from its guides when any was touched (see the routing script for why).
+# every net is routed again from its guides, or only the touched nets and those that the router's markers
+# name (see the routing script)
 if {[llength $touched] > 0} {
   log_cmd estimate_parasitics -global_routing
   eco::report_slack "after repair, global routing"
-  set ::eco::route_all 1
+  set ::eco::route_all [expr {!$::env(ECO_ROUTE_INCREMENTAL)}]
   source [file dirname [info script]]/eco/route.tcl
 } else {
   set rerouted {}
@@ -209,14 +225,10 @@ if {[llength $touched] > 0} {
 }
 
 # nets whose wiring differs from the frozen database, the router's own rip-ups included
-set wiring_end [eco::wiring]
-set changed 0
-dict for {name wire} $wiring_end {
-  if {![dict exists $wiring_start $name] || [dict get $wiring_start $name] ne $wire} {
-    incr changed
-  }
-}
-eco::stamp "[llength $rerouted] nets routed by the ECO, $changed nets with new wiring"
+eco::write_wiring $results/eco_wiring.def
+eco::stamp "[llength $rerouted] nets routed by the ECO"
+eco::compare_wiring $results/frozen_wiring.def $results/eco_wiring.def $reports/eco_rewired_nets.txt
+file delete $results/frozen_wiring.def $results/eco_wiring.def
 
 # fill and supplies
 log_cmd filler_placement $::env(FILL_CELLS)

@@ -116,6 +116,7 @@ if {$worst_hold >= $margin && [llength $misses] == 0} {
 set_routing_layers -signal $::env(ROUTE_REPAIR_SIGNAL_LAYERS) -clock $::env(ROUTE_REPAIR_CLOCK_LAYERS)
 
 remove_fillers
+eco::write_wiring $scratch.before.def
 set placement_start [eco::placement]
 set connections_start [eco::connections]
 global_route -start_incremental
@@ -147,7 +148,19 @@ foreach inst $held {
 check_placement -verbose
 
 set changes [eco::compare $placement_start [eco::placement]]
-set touched [eco::touched_nets $changes $connections_start]
+set touched [eco::touched_nets $changes $connections_start $placement_start]
+
+# nets whose pins had no access point in an earlier run
+set access_nets $reports/route_repair_access_nets.txt
+if {[file exists $access_nets]} {
+  set handle [open $access_nets]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    if {[$block findNet $name] ne "NULL" && [lsearch -exact $touched $name] < 0} {
+      lappend touched $name
+    }
+  }
+  close $handle
+}
 foreach name $touched {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
@@ -158,10 +171,13 @@ eco::stamp "[llength $touched] nets touched, their wires destroyed"
 global_route -end_incremental
 eco::report_changes $changes $placement_start {}
 
-# every net is routed again from its guides (see the ECO's routing script for why)
-set access_nets $reports/route_repair_access_nets.txt
-set ::eco::route_all 1
+# every net is routed again from its guides, or only the touched nets and those that the router's markers
+# name (see the ECO's routing script)
+set ::eco::route_all [expr {!$::env(ROUTE_REPAIR_INCREMENTAL)}]
 source $::env(ECO_ROUTE_TCL)
+eco::write_wiring $scratch.after.def
+eco::compare_wiring $scratch.before.def $scratch.after.def $reports/route_repair_rewired_nets.txt
+file delete $scratch.before.def $scratch.after.def
 
 # The new wiring is extracted once more. Its slew and capacitance misses are mended as above, and hold is
 # reported only, since another repair would route the block a third time.

@@ -41,6 +41,7 @@ FIRST_READER = {
     "place": ["POST_GLOBAL_PLACE_TCL", "POST_DETAIL_PLACE_TCL"],
     "cts": ["PRE_CTS_TCL", "CTS_BUF_LIST", "CTS_CLUSTER_DIAMETER", "CTS_CLUSTER_SIZE", "CTS_BUF_DISTANCE",
             "SKIP_CTS_REPAIR_TIMING", "POST_CTS_TCL"],
+    "route": ["PRE_GLOBAL_ROUTE_TCL"],
     "final": ["PRE_FINAL_REPORT_TCL", "POST_FINAL_REPORT_TCL"],
 }
 ORFS_SOURCES = ["Makefile", "scripts/*.mk", "scripts/*.tcl", "scripts/*.py", "scripts/*.sh", "scripts/*.yaml",

@@ -1,8 +1,13 @@
 ECO_WORK ?= build/hdr_to_sdr_eco
 ECO_FROZEN ?= $(or $(flow_results),build/hdr_to_sdr/results/asap7/hdr_to_sdr/base)
 ECO_THREADS ?= 8
+# Setup is won back to 12 ps by Vt swaps, which move no wire, so that sign-off reads 10 ps at the slow corner
+# (r12e: 1.1 ps on the ECO's extraction, 1.5 ps at sign-off). Window 2, whose repair routes the block again,
+# runs only for what the update breaks.
+ECO_VT_SETUP_MARGIN ?= 12
 ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 2
+ECO_ROUTE_INCREMENTAL ?= 0
 # The ECO session holds this lock while it runs, so that its detailed routing never meets another run's;
 # runs that share a machine give it the same path.
 ECO_LOCK ?= build/drt.lock
@@ -13,7 +18,7 @@ eco_logs = $(ECO_WORK)/logs/asap7/hdr_to_sdr/base
 eco_reports = $(ECO_WORK)/reports/asap7/hdr_to_sdr/base
 eco_objects = $(ECO_WORK)/objects/asap7/hdr_to_sdr/base
 eco_kit = $(KIT_DIR)/banned_masters.txt $(KIT_DIR)/setRC_scaled.tcl $(KIT_DIR)/rcx_patterns_scaled.rules
-eco_scripts = flow/eco.tcl flow/eco/record.tcl flow/eco/route.tcl flow/kit_replace.tcl
+eco_scripts = flow/eco.tcl flow/eco/record.tcl flow/eco/route.tcl flow/eco/vt_swap.tcl flow/eco/wire_diff.py flow/kit_replace.tcl
 
 # the flow's own stages in the ECO's folder, timed with the updated kit's layer RC and extraction rules
 eco_orfs = $(flow_orfs) WORK_HOME=$(CURDIR)/$(ECO_WORK) DONT_USE_CELLS='$(flow_dont_use_layout)' \
@@ -40,7 +45,8 @@ $(eco_results)/6_1_fill.odb: $(ECO_WORK)/frozen/6_final.odb $(eco_objects)/vars.
 	mkdir -p $(eco_results) $(eco_logs) $(eco_reports)
 	FLOW_HOME=$(FLOW_HOME) ECO_VARS=$(eco_objects)/vars.tcl ECO_START=$(ECO_WORK)/frozen/6_final.odb \
 	  ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_RCX_RULES=$(KIT_DIR)/rcx_patterns_scaled.rules \
-	  ECO_THREADS=$(ECO_THREADS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_BANNED=$(KIT_DIR)/banned_masters.txt \
+	  ECO_THREADS=$(ECO_THREADS) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_INCREMENTAL=$(ECO_ROUTE_INCREMENTAL) ECO_BANNED=$(KIT_DIR)/banned_masters.txt \
 	  ECO_SET_RC=$(KIT_DIR)/setRC_scaled.tcl ECO_RESULTS=$(eco_results) ECO_REPORTS=$(eco_reports) \
 	  flock $(ECO_LOCK) openroad -no_init -exit -threads $(ECO_THREADS) flow/eco.tcl > $(eco_logs)/5_eco.log 2>&1 \
 	  || { tail -30 $(eco_logs)/5_eco.log; exit 1; }

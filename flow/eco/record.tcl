@@ -1,4 +1,6 @@
-namespace eval eco {}
+namespace eval eco {
+  variable directory [file dirname [file normalize [info script]]]
+}
 
 proc eco::stamp {message} {
   puts "eco [clock format [clock seconds] -format %H:%M:%S]: $message"
@@ -32,17 +34,14 @@ proc eco::connections {} {
   return $nets
 }
 
-# length and shape count of every signal net's wire
-proc eco::wiring {} {
-  set wires [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    dict set wires [$net getName] [expr {$wire eq "NULL" ? "" : "[$wire length] [$wire count]"}]
-  }
-  return $wires
+# The signal nets of the DEF written here are compared net by net with those of another by wire_diff.py.
+proc eco::write_wiring {path} {
+  write_def $path
+}
+
+proc eco::compare_wiring {before after list} {
+  set script [file join $::eco::directory wire_diff.py]
+  eco::stamp [exec python3 $script $before $after --list $list]
 }
 
 # cells added, removed, re-mastered and moved between two placements
@@ -68,13 +67,46 @@ proc eco::compare {before after} {
   return $changes
 }
 
+# the same outline and the same pins with the same shapes
+proc eco::same_footprint {name_a name_b} {
+  set db [ord::get_db]
+  set a [$db findMaster $name_a]
+  set b [$db findMaster $name_b]
+  if {$a eq "NULL" || $b eq "NULL" || [$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
+    return 0
+  }
+  set shapes {}
+  foreach master [list $a $b] {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+      set boxes {}
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend pins [list [$mterm getName] [lsort $boxes]]
+    }
+    lappend shapes [lsort -index 0 $pins]
+  }
+  return [expr {[lindex $shapes 0] eq [lindex $shapes 1]}]
+}
+
 # Every signal net on a pin of an added, re-mastered or moved cell, and every net whose pins changed.
-# A re-mastered cell keeps its origin but not its pin shapes, so all of its nets count.
-proc eco::touched_nets {changes connections_before} {
+# A re-mastered cell keeps its origin but not always its pin shapes, so all of its nets count unless the two
+# masters have the same footprint and pins (a Vt twin).
+proc eco::touched_nets {changes connections_before {placement_before {}}} {
   set block [ord::get_db_block]
   set touched [dict create]
   foreach kind {added remastered moved} {
     foreach name [dict get $changes $kind] {
+      if {$kind eq "remastered" && [dict exists $placement_before $name]} {
+        set inst [$block findInst $name]
+        if {[lrange [dict get $placement_before $name] 1 end] eq [list {*}[$inst getOrigin] [$inst getOrient]] \
+            && [eco::same_footprint [lindex [dict get $placement_before $name] 0] [[$inst getMaster] getName]]} {
+          continue
+        }
+      }
       foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
