@@ -32,7 +32,10 @@ proc eco::restore_guides {net saved} {
   }
 }
 
-# only the given nets keep guides, and those lose their wires
+# Only the given nets keep guides, and those lose their wires. The others also lose their non-default rule
+# until routing is done: on r12's database every one of the 283 markers left in kept wiring named a clock net,
+# whose wires near the supply rails and pins met the default spacing but not the rule's double spacing
+# once the router read them as wiring of its own (r13).
 proc eco::route_set {names saved_guides} {
   set block [ord::get_db_block]
   set routing [dict create]
@@ -53,11 +56,23 @@ proc eco::route_set {names saved_guides} {
         }
         eco::restore_guides $net [dict get $saved_guides [$net getName]]
       }
-    } elseif {[llength [$net getGuides]]} {
-      $net clearGuides
+      if {[dict exists $::eco::rules [$net getName]]} {
+        $net setNonDefaultRule [dict get $::eco::rules [$net getName]]
+        dict unset ::eco::rules [$net getName]
+      }
+    } else {
+      if {[llength [$net getGuides]]} {
+        $net clearGuides
+      }
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && $rule ne ""} {
+        dict set ::eco::rules [$net getName] $rule
+        $net setNonDefaultRule NULL
+      }
     }
   }
 }
+set ::eco::rules [dict create]
 
 # markers of the router's report, each as its type, layer, box and sources
 proc eco::read_markers {report} {
@@ -301,6 +316,11 @@ if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
 }
 check_antennas -report_file $reports/drt_antennas.log
 
+dict for {name rule} $::eco::rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+eco::stamp "non-default rules of [dict size $::eco::rules] kept nets put back"
+set ::eco::rules [dict create]
 set restored 0
 dict for {name saved} $saved_guides {
   set net [$block findNet $name]
