@@ -179,3 +179,23 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      - no net rerouted; sign-off drc passed
      - no cell replaced, added, re-mastered or moved
      - ``r12e_eco.rst``
+   * - r13
+     - 435f303, final stage of e5f0161 and 698b1de on a copy of r12's ``6_1_fill.odb``
+     - routed-block hold repair at a 10 ps margin, routing only the touched nets (three trials, stopped)
+     - +15.8 before the repair (flow's extraction, SS)
+     -
+     - +4.6 before the repair (FF); 5 hold buffers, 17 nets touched
+     -
+     - 465 and 283 markers in kept clock wiring (r13a, r13b); 13 on three net pairs after three attempts (r13c)
+     - each attempt 8 to 12 minutes a pass at 26 to 28 GB
+     - ``r13_incremental_routing.rst``
+   * - r13e
+     - 435f303, ECO of e5f0161 on r12's ``6_final.odb``
+     - ECO stage and its final report (r13e3); r13e1 and r13e2 stopped at routing
+     - +13.3 (flow's report on the updated kit's extraction, SS) after 6 Vt swaps; +1.1 before
+     -
+     - +4.8 (FF)
+     -
+     - no net touched or rerouted in r13e3; 220 nets touched by the estimate-based repair of r13e1
+     - 6 cells LVT to SLVT
+     - ``r13e_eco_trials.rst``
