@@ -199,3 +199,13 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      - no net touched or rerouted in r13e3; 220 nets touched by the estimate-based repair of r13e1
      - 6 cells LVT to SLVT
      - ``r13e_eco_trials.rst``
+   * - r14
+     - 435f303, e5f0161 (fresh clone, one ``make signoff``, release 1.1)
+     - GDS and sign-off (SIGNOFF PASS), then the ECO
+     - +15.3 (sign-off, SS); +14.9 in the flow's report
+     - 0
+     - +4.6 (sign-off, FF), one endpoint under 8 ps; 8,391 hold buffers (1,244 after global routing at 26 ps), none on the routed block
+     - 0
+     - 0 router markers, routed once; sign-off drc passed
+     - cell area 11,303 um2; SLVT 1.19%; 76.3 mW
+     - ``r14_clean_signoff.rst``
