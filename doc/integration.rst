@@ -6,9 +6,9 @@ Integration manual
 ``clk`` by the SoC), two synchronous resets and one supply pair. Its ports and registers are specified in the
 interface manual, and its floorplan and clocking in the specification.
 
-The figures below are of run r12, the frozen level, and each table names its run. The ECO level r12e, which is
-the database to integrate, has the same layout, and its timing, clocks, power and IR drop are given against these
-in `ECO level`_.
+The figures below are of run r14, the frozen level of release 1.1, and each table names its run. The ECO level
+r14e, which is the database to integrate, has the same placement and wiring, and its timing, clocks, power and IR
+drop are given against these in `ECO level`_.
 ``make handoff`` writes the figures of the views and of their timing into ``build/handoff/LEVEL/reports/``, one
 report per topic. The tables are copied from those reports, and power, IR drop and the mean clock arrival from
 sign-off's report of the same database.
@@ -16,7 +16,7 @@ sign-off's report of the same database.
 Outline and placement
 ---------------------
 
-.. list-table:: Outline (r12)
+.. list-table:: Outline (r14)
    :header-rows: 1
 
    * - Item
@@ -49,7 +49,7 @@ and the AXI4-Lite port are on the north edge, and both clocks, the core reset an
 The memories are placed as below, in the block's coordinates, each with its pin edge facing its logic. They
 are given for the SoC's power and thermal planning only, since the abstract already blocks the whole outline.
 
-.. list-table:: Memory placement (r12, um)
+.. list-table:: Memory placement (r14, um)
    :header-rows: 1
 
    * - Instance
@@ -105,7 +105,7 @@ The pin order is fixed by ``flow/pin_order.cfg`` and frozen with the RTL. Along 
 position is the pin's x, along the west and east edges its y, both at the pin's centre in the block's
 coordinates. A bus runs from bit 0 at the first position to its highest bit at the last.
 
-.. list-table:: Pins by edge (r12)
+.. list-table:: Pins by edge (r14)
    :header-rows: 1
 
    * - Edge
@@ -169,7 +169,7 @@ Supplies
 8 um for each net. Each strap ends flush with the north and south edges, so the SoC connects to it from the
 Pad layer through V9, or by an M9 strap of the same net that continues it across the edge.
 
-.. list-table:: Supply straps on M9, in the block's coordinates (r12)
+.. list-table:: Supply straps on M9, in the block's coordinates (r14)
    :header-rows: 1
 
    * - Net
@@ -197,25 +197,25 @@ sustained workload, which runs ``clk`` at 1.0 ns and ``cfg_clk`` at 2.0 ns. Glit
 memories have only a typical view, and their power is what that view and the specification's assumed macro power
 give, so their share, the total and the IR drop below are estimates.
 
-.. list-table:: Power of one copy (r12, estimate)
+.. list-table:: Power of one copy (r14, estimate)
    :header-rows: 1
 
    * - Part
      - mW
    * - total
-     - 76.0
+     - 76.3
    * - clock tree
      - 14.8
    * - registers
      - 9.2
    * - logic
-     - 6.1
+     - 6.4
    * - memories (estimate)
      - 45.9
    * - of the total, leakage
      - 1.2
 
-Two copies draw 152.0 mW, about 217 mA at 0.70 V.
+Two copies draw 152.6 mW, about 218 mA at 0.70 V.
 
 IR drop
 ~~~~~~~
@@ -225,16 +225,15 @@ the typical corner and with the power above. The specification's limit is 2% on 
 drop up to the pins of each copy adds to these figures, so the SoC must hold that drop within its total
 allowance less the block's share.
 
-.. list-table:: Static IR drop of one copy (r12, estimate)
+.. list-table:: Static IR drop of one copy (r14, estimate)
    :header-rows: 1
 
    * - Net
      - Drop
      - Worst at
    * - ``VDD``
-     - 1.28%, 9.0 mV
-     - 146.6, 32.7 um, the clock leaf buffer ``clkbuf_leaf_107_clk_regs`` (``BUFx24``), between the two gain
-       memories
+     - 1.18%, 8.3 mV
+     - 105.6, 18.0 um, on the histogram memory ``u_hist_bank[0].u_sram.u_macro``
    * - ``VSS``
      - 1.32%, 9.2 mV
      - 111.5, 32.9 um, the ``BUFx12f`` that drives the two clock pins of the histogram memory
@@ -254,7 +253,7 @@ Their slack is the room for a difference between the arrival at the ``cfg_clk`` 
 A late ``cfg_clk`` uses up the hold slack from ``clk`` to ``cfg_clk`` and the setup slack from ``cfg_clk`` to
 ``clk``. An early one uses up the other two.
 
-.. list-table:: Paths between the clocks, functional mode, both pins in phase (r12, ps)
+.. list-table:: Paths between the clocks, functional mode, both pins in phase (r14, ps)
    :header-rows: 1
 
    * - Corner
@@ -263,22 +262,22 @@ A late ``cfg_clk`` uses up the hold slack from ``clk`` to ``cfg_clk`` and the se
      - ``cfg_clk`` to ``clk``, setup
      - ``cfg_clk`` to ``clk``, hold
    * - slow
-     - 441.3
-     - 53.6
-     - 542.7
-     - 52.0
+     - 436.2
+     - 68.0
+     - 539.0
+     - 65.5
    * - typical
-     - 586.8
-     - 36.3
-     - 665.5
-     - 27.9
+     - 582.9
+     - 46.9
+     - 663.2
+     - 39.7
    * - fast
-     - 665.5
-     - 27.6
-     - 734.3
-     - 11.6
+     - 664.1
+     - 36.0
+     - 732.7
+     - 21.3
 
-So ``cfg_clk`` may arrive at most 27 ps after ``clk`` and at most 11 ps before it at every corner (r12), both
+So ``cfg_clk`` may arrive at most 36 ps after ``clk`` and at most 21 ps before it at every corner (r14), both
 bounds set at the fast corner. The shift mode leaves at least as much room. The SoC should aim for zero.
 
 Insertion delay
@@ -291,7 +290,7 @@ second table below. The Liberty views carry the insertion delay from the pin as 
 ``max_clock_tree_path`` arcs, which ``write_timing_model`` takes as the earliest and latest arrival over all the
 clock's sinks.
 
-.. list-table:: Insertion delay from an ideal edge at the clock pins (r12, views rebuilt at 062240f, ps)
+.. list-table:: Insertion delay from an ideal edge at the clock pins (r14, ps)
    :header-rows: 1
 
    * - Corner
@@ -302,40 +301,40 @@ clock's sinks.
      - Port registers, latest
    * - slow
      - ``clk``
-     - 177.5 to 275.1
-     - 177.5
-     - 223.2
-     - 266.9
+     - 178.0 to 275.4
+     - 178.0
+     - 223.6
+     - 268.3
    * - slow
      - ``cfg_clk``
-     - 197.9 to 260.3
-     - 197.9
-     - 235.4
-     - 260.3
+     - 198.1 to 262.0
+     - 198.1
+     - 236.7
+     - 262.0
    * - typical
      - ``clk``
-     - 143.2 to 221.4
-     - 143.3
-     - 179.6
-     - 217.9
+     - 143.5 to 222.3
+     - 143.5
+     - 180.0
+     - 219.4
    * - typical
      - ``cfg_clk``
-     - 154.5 to 203.6
+     - 154.5 to 204.3
      - 154.5
-     - 183.7
-     - 203.6
+     - 184.8
+     - 204.3
    * - fast
      - ``clk``
-     - 124.9 to 197.3
-     - 125.0
-     - 157.6
-     - 194.4
+     - 125.1 to 199.2
+     - 125.1
+     - 158.0
+     - 196.1
    * - fast
      - ``cfg_clk``
-     - 132.9 to 174.7
+     - 132.9 to 175.1
      - 132.9
-     - 157.1
-     - 174.7
+     - 158.1
+     - 175.1
 
 The arcs above are those of the derated views, which the hand-off writes from release 1.1 on (see `Clock arrival
 in the views`_). Release 1.0's views carry these arcs without the SDC's derates, so their range is narrower
@@ -346,7 +345,7 @@ from an ideal edge at the pin with the SDC's derates.
 Sign-off drives the clock pins with a ``BUFx8_ASAP7_75t_L``. The means below are taken with that driver, over
 every register of the clock and over its port registers. The SoC's own driver takes the place of that buffer.
 
-.. list-table:: Mean clock arrival with sign-off's driver (r12, ps)
+.. list-table:: Mean clock arrival with sign-off's driver (r14, ps)
    :header-rows: 1
 
    * - Clock
@@ -356,24 +355,24 @@ every register of the clock and over its port registers. The SoC's own driver ta
      - fast
    * - ``clk``
      - every register, the budgets' reference
-     - 241.1
-     - 191.5
-     - 166.6
+     - 241.4
+     - 191.8
+     - 166.9
    * - ``clk``
      - port registers
-     - 235.9
-     - 187.1
-     - 162.6
+     - 236.2
+     - 187.5
+     - 163.0
    * - ``cfg_clk``
      - every register, the budgets' reference
-     - 238.7
-     - 186.0
-     - 158.8
+     - 240.0
+     - 187.1
+     - 159.8
    * - ``cfg_clk``
      - port registers
-     - 238.7
-     - 186.0
-     - 158.8
+     - 240.1
+     - 187.1
+     - 159.8
 
 Clock transition at the pins
 ----------------------------
@@ -693,20 +692,20 @@ each input to the clock pin, counted from an ideal edge at the pin, and a view w
 the ports from the arcs and adds its own clock driver.
 
 The mean over every register is computed by the sign-off procedures that the SDC calls, over 7,238 ``clk`` and
-1,286 ``cfg_clk`` registers in r12. The port registers are a subset of them, and the hand-off's clock arrival
+1,286 ``cfg_clk`` registers in r14. The port registers are a subset of them, and the hand-off's clock arrival
 report gives both means, the one over every register in its ``reference`` column. The 352 ``clk`` port
-registers of r12 arrive 4.0 to 5.2 ps before the mean of all ``clk`` registers, so the hand-off's functional
+registers of r14 arrive 3.9 to 5.2 ps before the mean of all ``clk`` registers, so the hand-off's functional
 session reports a lower mean than sign-off's. Sign-off's ``BUFx8_ASAP7_75t_L`` on the clock pin delays both
-means alike, by 12.7 ps at the slow corner and 5.1 ps at the fast corner. The ``cfg_clk`` port registers are
+means alike, by 12.6 ps at the slow corner and 5.0 ps at the fast corner. The ``cfg_clk`` port registers are
 1,284 of its 1,286 registers, and both means agree within 0.1 ps.
 
 The port registers include the ends of the scan chains. Each of the 14 ``clk`` chains has its first register on
 a path from ``scan_in`` and its last on a path to ``scan_out``. These 28 registers join the 328 on functional
 port paths, and a chain end that is one of those is counted once. Chains are ordered by placement, so the count
 can change between layouts of the same netlist. In r11 no chain ended on a functional port register, which gave
-356. In r12 four do, which gives 352.
+356. In r12 and r14 the same four do, which gives 352.
 
-.. list-table:: Chain ends on functional port paths (r12)
+.. list-table:: Chain ends on functional port paths (r12 and r14)
    :header-rows: 1
 
    * - Scan port
@@ -725,9 +724,9 @@ can change between layouts of the same netlist. In r11 no chain ended on a funct
      - ``u_template_loader.bank_write_data[39]``
      - ``s_grain_tdata[39]``
 
-The 328 functional port registers are the same in both runs. Their mean arrival at the slow corner with
-sign-off's driver moved from 244.3 ps in r11 to 235.4 ps in r12, while the mean over all registers stayed at
-241.3 and 241.1 ps.
+The 328 functional port registers are the same in every run. Their mean arrival at the slow corner with
+sign-off's driver moved from 244.3 ps in r11 to 235.4 ps in r12 and 235.7 ps in r14, while the mean over all
+registers stayed at 241.3, 241.1 and 241.4 ps.
 
 ``write_timing_model`` leaves out ``set_timing_derate``. From release 1.1 on, the hand-off therefore times every
 setup, hold and clock-tree arc again with the SDC's derates and writes that value, and scales each
@@ -842,7 +841,7 @@ Current database
      - Database
      - Status
    * - ``hdr_to_sdr`` (frozen)
-     - ``6_final.odb`` of run r12, SHA-256 beginning ``352fe478``
+     - ``6_final.odb`` of run r14, SHA-256 beginning ``40bb0773``
      - signed off (verdict PASS)
    * - ``hdr_to_sdr_eco``
      - ``6_final.odb`` of run r12e, SHA-256 beginning ``80cea244``
@@ -851,15 +850,16 @@ Current database
 The ECO level (r12e) is the database to integrate, because it is timed on the kit update. The frozen level is
 its source and the reference of its checks.
 
-Run r12 is one ``make signoff`` in a fresh clone at commit 74f0a39, started with an empty build folder. It built
+Run r14 is one ``make signoff`` in a fresh clone at commit e5f0161, started with an empty build folder. It built
 and signed off the frozen level, then ran the kit update and the ECO on that level's database and signed off the
-ECO level (r12e). The outline, memories, pins and straps above were read from r12's DEF.
+ECO level (r14e). The outline, memories, pins and straps above were read from r14's database and equal those of
+release 1.0 (r12).
 
 The hand-off's own timing sessions read the SPEF that they extract and the committed SDC of each mode, one
 corner at a time. Their functional slacks equal sign-off's at every corner. Their shift slacks differ from
-sign-off's (6,016 ps of setup and 24.4 ps of hold at the slow corner), and sign-off's figures stand.
+sign-off's (6,015.3 ps of setup and 23.9 ps of hold at the slow corner), and sign-off's figures stand.
 
-.. list-table:: Worst slack in the hand-off's timing sessions (r12, ps)
+.. list-table:: Worst slack in the hand-off's timing sessions (r14, ps)
    :header-rows: 1
 
    * - Corner
@@ -868,22 +868,22 @@ sign-off's (6,016 ps of setup and 24.4 ps of hold at the slow corner), and sign-
      - Shift setup
      - Shift hold
    * - slow
-     - 16.0
-     - 24.4
-     - 6,081.1
-     - 44.0
+     - 15.3
+     - 23.9
+     - 6,072.4
+     - 55.2
    * - typical
-     - 147.0
-     - 15.9
-     - 6,340.9
-     - 26.3
+     - 144.5
+     - 17.2
+     - 6,333.6
+     - 35.2
    * - fast
-     - 197.0
+     - 196.9
      - 4.6
-     - 6,477.2
-     - 14.4
+     - 6,476.5
+     - 20.0
 
-The Vt mix of r12 is 1.27% (1,001 of 78,564) of the standard cells in SLVT, against the specification's limit of
+The Vt mix of r14 is 1.19% (1,001 of 84,321) of the standard cells in SLVT, against the specification's limit of
 35%.
 
 ECO level
