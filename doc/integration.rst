@@ -381,9 +381,9 @@ Sign-off and the hand-off's timing sessions drive ``clk`` and ``cfg_clk`` with a
 SDC of each mode sets, and the slacks in this manual assume the transition that this driver gives at the pins.
 The figures below are late rise and fall times from 10% to 90%. ``clk`` feeds two root buffers over a longer net
 than ``cfg_clk``, which feeds one delay buffer beside its pin, so its edge is slower. It reaches the input of
-``clkbuf_0_clk`` at 45.6, 39.7 and 37.8 ps (rise, slow to fast corner).
+``clkbuf_0_clk`` at 45.7, 39.8 and 38.0 ps (rise, slow to fast corner).
 
-.. list-table:: Transition at the clock pins with the SDC's driver (r12e, ps, rise and fall)
+.. list-table:: Transition at the clock pins with the SDC's driver (r14e, ps, rise and fall)
    :header-rows: 1
 
    * - Corner
@@ -416,7 +416,7 @@ the shift mode, where the gates' test enable is held at 1. Paths inside the bloc
 clock pins to register and memory data pins, and leave out every path from or to a port. With the SDC's driver,
 the worst slack over every path equals sign-off's figure at every corner and in both modes.
 
-.. list-table:: Worst slack inside the block and over every path (r12e, ps)
+.. list-table:: Worst slack inside the block and over every path (r14e, ps)
    :header-rows: 1
 
    * - Corner
@@ -429,84 +429,90 @@ the worst slack over every path equals sign-off's figure at every corner and in 
      - Shift hold, every path
    * - slow
      - ``BUFx8_ASAP7_75t_L``
-     - 13.3
-     - 1.5
-     - 32.2
-     - 27.5
-     - 32.2
-     - 27.5
+     - 16.2
+     - 13.4
+     - 38.5
+     - 27.0
+     - 38.5
+     - 27.0
    * - slow
      - 5 ps
-     - 13.3
-     - 1.9
-     - 32.2
-     - 29.1
-     - 32.2
-     - 29.1
+     - 16.2
+     - 13.7
+     - 41.4
+     - 28.6
+     - 41.4
+     - 28.6
    * - slow
      - 90 ps
-     - 13.3
-     - -0.2
-     - 32.2
-     - 32.2
-     - 32.2
-     - 32.2
+     - 16.2
+     - 11.9
+     - 37.8
+     - 29.6
+     - 37.8
+     - 29.6
    * - typical
      - ``BUFx8_ASAP7_75t_L``
-     - 230.4
-     - 143.2
-     - 16.3
-     - 16.3
-     - 16.3
-     - 16.3
+     - 224.6
+     - 140.9
+     - 21.4
+     - 19.6
+     - 21.4
+     - 19.6
    * - typical
      - 5 ps
-     - 230.4
-     - 144.5
-     - 16.3
-     - 16.3
-     - 16.3
-     - 16.3
+     - 224.6
+     - 142.4
+     - 22.8
+     - 20.8
+     - 22.8
+     - 20.8
    * - typical
      - 60 ps
-     - 230.4
-     - 143.6
-     - 16.3
-     - 16.3
-     - 16.3
-     - 16.3
+     - 224.6
+     - 141.8
+     - 20.5
+     - 20.5
+     - 20.5
+     - 20.5
    * - fast
      - ``BUFx8_ASAP7_75t_L``
-     - 343.7
-     - 194.6
-     - 4.8
-     - 4.8
-     - 4.8
-     - 4.8
+     - 339.4
+     - 193.2
+     - 6.6
+     - 6.6
+     - 6.6
+     - 6.6
    * - fast
      - 5 ps
-     - 343.7
-     - 195.2
-     - 4.8
-     - 4.8
-     - 4.8
-     - 4.8
+     - 339.4
+     - 193.6
+     - 7.4
+     - 7.4
+     - 7.4
+     - 7.4
    * - fast
      - 45 ps
-     - 343.7
-     - 196.0
-     - 4.8
-     - 4.8
-     - 4.8
-     - 4.8
+     - 339.4
+     - 193.4
+     - 6.0
+     - 6.0
+     - 6.0
+     - 6.0
 
-Inside the block no worst slack moves by as much as 0.1 ps over the range, at any corner and in either mode.
-The launching and capturing clock paths share the pin and the root buffers, and the timer removes the derate
-on that common part, so the edge at the pin moves both ends of a path alike. Over every path the figures move
-with the port paths, because each port budget counts from the clock arrival at one register, and the derates
-on that clock path and on the capturing one get no such credit. At 90 ps at the slow corner the setup from the
-input ``cfg_awaddr[10]`` to ``u_register_file.live[326]`` falls to -0.2 ps, 2.1 ps below its figure at 5 ps.
-The SoC times the port paths itself with the views, whose arcs count from an ideal edge at the pin.
+Setup inside the block does not move by as much as 0.1 ps over the range at any corner. Its launching and
+capturing clock paths share the pin and a root buffer, and the timer removes the derate on that common part, so
+the edge at the pin moves both ends of a path alike. Hold inside the block falls as the edge slows, by 3.6 ps
+over the range at the slow corner and by 1.4 ps at the fast corner, where it is 6.0 ps at 45 ps against 6.6 ps
+with the SDC's driver. Its worst path, from ``u_pixel_pipe.u_grain_side_delay.stages[93]`` to the scan input
+of ``u_histogram.clear_addr[2]``, is launched through ``clkbuf_0_clk`` and captured through
+``delaybuf_25_clk``, the two buffers on the ``clk`` net, so the common part ends at the pin. A slower edge at the
+pin delays ``delaybuf_25_clk``, which stands beside the pin, by more than ``clkbuf_0_clk``, whose input edge is
+already slowed by its wire. At the fast corner the capturing buffer's delay grows by 4.7 ps from 5 to 45 ps and
+the launching one's by 3.3 ps. Over every path the figures also move with the port paths, because each port
+budget counts from the clock arrival at one register, and the derates on that clock path and on the capturing
+one get no such credit. The SoC times the port paths itself with the views, whose arcs count from an ideal edge
+at the pin.
 
 Both pins get the same transition in every case. A difference between the edges at ``clk`` and ``cfg_clk``
 shifts the two insertion delays apart and uses up the window in `Clocks`_, and it was not timed. Setup in the
@@ -518,8 +524,8 @@ above into ``build/clock_transition/clock_transition.rpt``. It times ``CLOCK_TRA
 stage, and ``CLOCK_TRANSITION_LOW`` and ``CLOCK_TRANSITION_HIGH`` give the range. The baseline is compared with
 the report of the sign-off run in ``CLOCK_TRANSITION_SIGNOFF`` (by default ``build/signoff/hdr_to_sdr_eco``),
 and the target fails where a figure differs from sign-off's, is missing or cannot be read (a SPEF that does not
-exist fails every session). The figures above come from r12e's database (SHA-256 80cea244) in a run of
-6 minutes:
+exist fails every session). The figures above come from r14e's database (SHA-256 7b7f8c61) with the scripts of
+e5f0161, in a run of 6 minutes:
 
 .. code-block:: sh
 
@@ -844,10 +850,10 @@ Current database
      - ``6_final.odb`` of run r14, SHA-256 beginning ``40bb0773``
      - signed off (verdict PASS)
    * - ``hdr_to_sdr_eco``
-     - ``6_final.odb`` of run r12e, SHA-256 beginning ``80cea244``
+     - ``6_final.odb`` of run r14e, SHA-256 beginning ``7b7f8c61``
      - signed off (verdict PASS), the database to integrate
 
-The ECO level (r12e) is the database to integrate, because it is timed on the kit update. The frozen level is
+The ECO level (r14e) is the database to integrate, because it is timed on the kit update. The frozen level is
 its source and the reference of its checks.
 
 Run r14 is one ``make signoff`` in a fresh clone at commit e5f0161, started with an empty build folder. It built
@@ -894,42 +900,46 @@ and the 42 SLVT flip-flops, scan flops, latches and clock gates. It also raises 
 M3 and by 6% on M4 to M7, in the flow's layer RC and in the extraction rules. The ECO level is extracted, timed
 and signed off with the scaled rules, and its hand-off views are written from them.
 
-r12's frozen database contains no instance of a banned master, and on the scaled extraction it has no setup,
-hold, slew or capacitance miss. The ECO (r12e) therefore replaced, resized, moved and added no cell and rerouted
-no net, and the clock tree kept its 826 cells and 9,666 sinks. The ECO level's DEF is identical to r12's, so
-the outline, memory placement, pins and straps above hold for it unchanged. Its sign-off's frozen check (ports,
-pins, pin order, outline and clock tree) passed, the banned-cell check found none among its 182,951 instances,
-and its eight memories keep the frozen level's names, origins and orientations. Only its timing, power and IR
-drop differ, through the wire capacitance, 55.6 pF in all at sign-off against the frozen level's 51.0 pF.
+r14's frozen database contains no instance of a banned master, and on the scaled extraction it has no hold,
+slew or capacitance miss. Its setup at the slow corner falls to 0.2 ps there, below the ECO's goal of
+12 ps. The ECO (r14e) therefore swapped 11 combinational cells on those paths from LVT to their SLVT twins,
+which have the same footprint and pins, and replaced, moved and added no other cell. No net was touched or
+rerouted, the wiring of all 84,793 nets is the frozen level's, and the clock tree kept its 826 cells and 9,666
+sinks. The outline, memory placement, pins and straps above hold for the ECO level unchanged, as read from its
+database. Its sign-off's frozen check (ports, pins, pin order, outline and clock tree) passed, the banned-cell
+check found none among its 188,243 instances, and its eight memories keep the frozen level's names, origins
+and orientations. Only its timing, power and IR drop differ, through the wire capacitance, 57.0 pF in all at
+sign-off against the frozen level's 52.3 pF, and through the 11 swapped cells.
 
 The hand-off's timing sessions of the ECO level read the SPEF that they extract with the scaled rules, and their
-functional slacks equal the ECO level's sign-off at every corner. The update costs 14.5 ps of setup at the slow
-corner and adds a little hold at every corner. In the shift mode sign-off gives the ECO level 6,001.5 ps of
-setup and 27.5 ps of hold at the slow corner (6,016.0 and 24.4 ps on r12).
+functional slacks equal the ECO level's sign-off at every corner. After the update and the swaps the slow
+corner keeps 13.4 ps of setup, 1.9 ps less than the frozen level, and hold rises at every corner. In the shift
+mode sign-off gives the ECO level 6,013.4 ps of setup and 27.0 ps of hold at the slow corner (6,015.3 and
+23.9 ps on r14).
 
-.. list-table:: Worst functional slack, frozen level (r12) and ECO level (r12e), ps
+.. list-table:: Worst functional slack, frozen level (r14) and ECO level (r14e), ps
    :header-rows: 1
 
    * - Corner
-     - Setup, r12
-     - Setup, r12e
-     - Hold, r12
-     - Hold, r12e
+     - Setup, r14
+     - Setup, r14e
+     - Hold, r14
+     - Hold, r14e
    * - slow
-     - 16.0
-     - 1.5
-     - 24.4
-     - 27.5
+     - 15.3
+     - 13.4
+     - 23.9
+     - 27.0
    * - typical
-     - 147.0
-     - 143.2
-     - 15.9
-     - 16.3
+     - 144.5
+     - 140.9
+     - 17.2
+     - 19.6
    * - fast
-     - 197.0
-     - 194.6
+     - 196.9
+     - 193.2
      - 4.6
-     - 4.8
+     - 6.6
 
 .. list-table:: Paths between the clocks, functional mode, both pins in phase (r12e, ps)
    :header-rows: 1
@@ -963,40 +973,40 @@ check reads the scaled rules on the ECO level and takes insertion and skew over 
 clocks together, memories included. The specification's caps are 350 ps of insertion and 80 ps of skew, and its
 own target for clock-pin slew is 54 ps at the typical corner.
 
-.. list-table:: Clock tree over every sink, frozen level (r12) and ECO level (r12e), ps
+.. list-table:: Clock tree over every sink, frozen level (r14) and ECO level (r14e), ps
    :header-rows: 1
 
    * - Corner
-     - Latest arrival, r12
-     - Latest arrival, r12e
-     - Skew, r12
-     - Skew, r12e
-     - Clock-pin slew, r12
-     - Clock-pin slew, r12e
+     - Latest arrival, r14
+     - Latest arrival, r14e
+     - Skew, r14
+     - Skew, r14e
+     - Clock-pin slew, r14
+     - Clock-pin slew, r14e
    * - slow
-     - 288.4
-     - 291.6
-     - 65.8
-     - 66.2
+     - 288.6
+     - 291.9
+     - 65.5
+     - 65.9
      - 42.3
      - 42.3
    * - typical
-     - 229.4
-     - 231.9
-     - 53.8
-     - 54.1
-     - 31.2
+     - 230.8
+     - 232.6
+     - 55.0
+     - 54.7
+     - 31.1
      - 31.2
    * - fast
-     - 202.9
-     - 204.5
-     - 52.0
-     - 51.7
+     - 204.8
+     - 206.4
+     - 53.7
+     - 53.5
      - 28.3
-     - 29.1
+     - 29.5
 
-Sign-off's clock-pin slew over the 8,524 register pins at the typical corner is 29.7 ps on the ECO level
-(29.1 ps on r12). The ECO level's views carry its own insertion delay, measured as for the frozen level in
+Sign-off's clock-pin slew over the 8,524 register pins at the typical corner is 29.6 ps on the ECO level
+(29.0 ps on r14). The ECO level's views carry its own insertion delay, measured as for the frozen level in
 `Insertion delay`_, and the SoC balances its tree to these figures.
 
 .. list-table:: Insertion delay from the clock pins (r12e, ps)
@@ -1053,18 +1063,18 @@ Sign-off's clock-pin slew over the 8,524 register pins at the typical corner is 
      - 160.8
 
 Power and IR drop are sign-off's, at the typical corner with the same workload as in `Power`_ and on the scaled
-extraction. They are estimates for the same reason. Two copies of the ECO level draw 152.4 mW, about 218 mA at
-0.70 V. The worst drop of each rail lies at the same cell as on r12.
+extraction. They are estimates for the same reason. Two copies of the ECO level draw 152.9 mW, about 218 mA at
+0.70 V. The worst drop of each rail lies at the same place as on r14.
 
-.. list-table:: Power and static IR drop of one copy, frozen level (r12) and ECO level (r12e), estimate
+.. list-table:: Power and static IR drop of one copy, frozen level (r14) and ECO level (r14e), estimate
    :header-rows: 1
 
    * - Figure
-     - r12
-     - r12e
+     - r14
+     - r14e
    * - total power (mW)
-     - 76.0
-     - 76.2
+     - 76.3
+     - 76.5
    * - clock tree (mW)
      - 14.8
      - 14.9
@@ -1072,8 +1082,8 @@ extraction. They are estimates for the same reason. Two copies of the ECO level 
      - 9.2
      - 9.2
    * - logic (mW)
-     - 6.1
-     - 6.1
+     - 6.4
+     - 6.4
    * - memories (mW, estimate)
      - 45.9
      - 45.9
@@ -1081,8 +1091,8 @@ extraction. They are estimates for the same reason. Two copies of the ECO level 
      - 1.2
      - 1.2
    * - ``VDD`` drop
-     - 1.28%, 9.0 mV
-     - 1.29%, 9.0 mV
+     - 1.18%, 8.3 mV
+     - 1.18%, 8.3 mV
    * - ``VSS`` drop
      - 1.32%, 9.2 mV
      - 1.32%, 9.2 mV
