@@ -209,3 +209,13 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      - 0 router markers, routed once; sign-off drc passed
      - cell area 11,303 um2; SLVT 1.19%; 76.3 mW
      - ``r14_clean_signoff.rst``
+   * - r14e
+     - 435f303, e5f0161 (ECO of r14 in the same make signoff, release 1.1)
+     - GDS and the ECO level's sign-off (SIGNOFF PASS); every own check passed
+     - +13.4 (sign-off, SS); +0.2 on the frozen database with the updated kit's extraction, +13.0 after the swaps
+     - 0
+     - +6.6 (sign-off, FF), the frozen level's endpoint
+     -
+     - no net touched or rerouted; sign-off drc passed
+     - 11 cells LVT to SLVT, nothing added, resized or moved
+     - ``r14e_eco.rst``
