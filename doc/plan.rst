@@ -534,10 +534,16 @@ Slew and capacitance are repaired before routing to 85% and 90% of the Liberty l
 the extracted block against 320 ps, and the kit update adds up to 10% of wire capacitance that only a routing
 of the whole block could repair.
 
-Hold is repaired after the tree and after global routing with an 18 ps margin. On r07 the hold slack of the
-endpoints near the margin fell by up to 12 ps from the placement estimate after the tree to sign-off's extracted
-figure at the fast corner, and flat timing at the top reads hold inside a block 4 to 6 ps worse than the block
-alone. Input ports lost more, up to 17 ps in r09, because each port budget counts from the register whose
+The block must keep at least 8 ps of hold at every corner and in both modes at sign-off, because flat timing
+at the top reads hold inside a block 4 to 6 ps worse than the block alone and the SoC cannot repair inside a
+hard macro. 2 ps more is kept for the repair's own error. Hold is repaired after the tree with an 18 ps margin
+on the placement estimate and after global routing with 26 ps on the global-routing estimate. On r07 the hold
+slack of the endpoints near the margin fell by up to 12 ps from the estimate after the tree to sign-off's
+extracted figure at the fast corner, and on r12, whose repair after global routing also used 18 ps, the worst
+endpoint fell by 13.4 ps to +4.6 ps and 12 endpoints ended under 10 ps. 26 ps is 18 ps with the 8 ps target
+added. In r14 the 26 ps margin took 1,244 hold buffers after global routing (294 at 18 ps) and left
+one endpoint under 8 ps, a scan hop from the grain delay line's gated region tree to the ``clk_regs`` tree that
+the estimate read 21.4 ps better than the extraction, still at +4.6 ps. Input ports lost more, up to 17 ps in r09, because each port budget counts from the register whose
 arrival is nearest the mean, and sign-off picks that register again on the routed tree. The flow therefore
 times the inputs' hold 10 ps earlier than their budget (``FLOW_PORT_HOLD_MARGIN``); sign-off times the budget
 itself.
@@ -545,14 +551,21 @@ itself.
 The final stage extracts the routed block in a session of its own, reads the constraints again on the
 extracted tree without the flow's early input hold, and repairs every endpoint under 2 ps of hold. The flow's
 extraction gave the same worst slack as sign-off's at every corner on r11 (setup +19.2 ps slow, hold +3.7 ps
-fast), so 2 ps keeps sign-off's hold at 2 ps or more. Flat timing at the top reads hold inside a block 4 to
-6 ps worse than the block alone; the block holds that margin only where its routing gives it, and the
-integration manual gives the hold slack at the boundary. A slew or capacitance miss on the routed block is
-mended first by the SLVT flavor of its driver, which has the same footprint and pins, unless the driver is a
-register or a clock gate, whose SLVT masters the flow bars and the kit update bans. If the repair
-inserts a buffer, every net loses its wires and is routed again from its global routing guides, as in the
-route stage: on the routed block a detailed routing of the touched nets alone left hundreds of markers in the
-untouched wiring (303 in r09, 773 in r07e) that later passes did not clear.
+fast). A slew or capacitance miss on the routed block is mended first by the SLVT flavor of its driver, which
+has the same footprint and pins, unless the driver is a register or a clock gate, whose SLVT masters the flow
+bars and the kit update bans.
+
+If the repair inserts a buffer, every net loses its wires and is routed again from its global routing guides,
+as in the route stage (66 minutes in r11e). The alternative, ``ROUTE_REPAIR_INCREMENTAL = 1``, gives guides to
+the touched nets only and routes them. The net of every pin without access point (DRT-1231) and of every marker
+then joins the next attempt with its wires destroyed and its guides back, and kept nets lose their non-default
+rule while the router runs. On r12's database every marker left in kept wiring named a clock net whose wires
+near the rails met the default spacing but not the tree's double spacing once the router read them again, and
+without the rule those markers went (r13). 13 markers still remained on three pairs of nets after three
+attempts, where a new net's guide shared a full M5 track with a kept net, and each attempt costs the router's
+full passes over the die (8 to 12 minutes each at 8 threads), however few nets it routes. The incremental mode
+is therefore off. Each routing writes every net's wiring before and after, and ``flow/eco/wire_diff.py`` counts
+the nets whose wiring differs.
 
 Timing
 ------
@@ -583,61 +596,72 @@ cells they replace by ``make kit-replace-proof``, and exercised on a copy of the
 
 The ECO (``make eco``, ``flow/eco.tcl``) runs on the frozen routed database and never reruns an earlier
 stage. It first extracts the frozen database with the scaled rules, in a session of its own, and times it with
-the constraints read again on that extraction. It then follows the flow's own order after global routing, in
-two windows of incremental global routing. The first replaces and legalizes the banned cells. The second runs
-when a cell was replaced, or when the scaled extraction shows a setup or hold miss at a corner. It repairs to
-zero slack, not to the frozen design's own margins, because any repair costs a detailed routing of the whole
-block (75 minutes at 8 threads for r10's route stage). It repairs slew and capacitance, setup and hold on the scaled layer RC, with the
-banned list and every sequential master as dont-use and the clock nets held, and then destroys the wires of
-every net on a new, moved or re-mastered pin. The second window is not run on the estimate alone, because on
-r07 the global-routing estimate with the scaled layer RC read setup 20 ps worse at the slow corner than the
-scaled extraction did (-13.0 against +6.7 ps). When a net was touched, every net is routed again from its
-guides, for the reason given under Clock trees for the routed hold repair; when none was, detailed routing is
-skipped. Fill, the flow's final report on the scaled extraction rules and the GDS follow. The ECO is signed off
-as ``hdr_to_sdr_eco`` with the same limits and a ``[frozen]`` table, and its own checks read the scaled
-extraction too.
+the constraints read again on that extraction. The first window of incremental global routing replaces and
+legalizes the banned cells.
+
+The ECO level must keep at least 10 ps of setup at the slow corner at sign-off, and the update costs the frozen
+design about 14.5 ps there (r12 to r12e). That setup is won back first by swapping combinational cells on every
+path under 12 ps from LVT to their SLVT twins, the three slowest stages of each path a round, on the scaled
+extraction. An LVT cell and its SLVT twin differ only in the Vt implant layers of their abstracts, with the same
+outline and pin shapes, so no wire changes and no net counts as touched. Registers, latches, clock gates and
+hold buffers keep their masters. The 2 ps over the target covers the difference between the ECO's extraction
+and sign-off's (1.1 against 1.5 ps on r12e).
+
+The second window runs when a cell was replaced, or when the scaled extraction still shows a setup miss, a hold
+slack under 2 ps, or a slew or capacitance miss once the swaps are in. Hold is repaired on the extraction, as
+the final stage does; on r12's database the global-routing estimate with the scaled layer RC read the fast
+corner's worst hold at 18.1 ps where the extraction read 4.8 ps. Setup, slew and capacitance are repaired on
+the scaled layer RC after a replacement or a setup miss, with the banned list and every sequential master as
+dont-use and the clock nets held, because on r07 the global-routing estimate read setup 20 ps worse at the slow
+corner than the scaled extraction did (-13.0 against +6.7 ps). The wires of every net on a new, moved or
+re-mastered pin, Vt twins apart, are destroyed, and the block is routed as the final stage routes a repair.
+When no net was touched, detailed routing is skipped. Fill, the flow's final report on the scaled extraction
+rules and the GDS follow. The ECO is signed off as ``hdr_to_sdr_eco`` with the same limits and a ``[frozen]``
+table, and its own checks read the scaled extraction too.
 
 Timed on the scaled extraction, r07's routed database lost 12.4 ps of setup at the slow corner (19.1 to
 6.7 ps) and gained hold, and its clock-pin slew rose by 0.2 ps at the typical corner (``make headroom``). The
 ECO of r11 (r11e) had to replace the scan flop that r11's slew mend had made SLVT, and the net's seven slew
 misses on its LVT master made it repair and route the whole block again (66 minutes).
 
-r12 is the first build with the slew margins and the mend that leaves registers alone. Its frozen database
-holds no banned cell and, on the scaled extraction, no setup, hold, slew or capacitance miss, so its ECO
-(r12e) replaced, repaired, moved and rerouted nothing, and the clock tree kept its 826 cells and 9,666 sinks.
+r12 was the first build with the slew margins and the mend that leaves registers alone, and its ECO (r12e)
+touched nothing, but the update left the slow corner's setup at +1.5 ps. In release 1.1 (r14, r14e) the ECO
+swapped 11 cells to SLVT, which took setup on its extraction from +0.2 ps to +13.0 ps with no net touched, and
+the clock tree kept its 826 cells and 9,666 sinks.
 
-.. list-table:: The kit update on r12 (sign-off, ps unless stated)
+.. list-table:: The kit update on r14 (sign-off, ps unless stated)
    :header-rows: 1
 
    * - Figure
-     - Frozen (r12)
-     - ECO (r12e)
+     - Frozen (r14)
+     - ECO (r14e)
    * - Setup, SS / TT / FF
-     - +16.0 / +147.0 / +197.0
-     - +1.5 / +143.2 / +194.6
+     - +15.3 / +144.5 / +196.9
+     - +13.4 / +140.9 / +193.2
    * - Hold, SS / TT / FF
-     - +24.4 / +15.9 / +4.6
-     - +27.5 / +16.3 / +4.8
+     - +23.9 / +17.2 / +4.6
+     - +27.0 / +19.6 / +6.6
    * - Insertion, slow corner, both clocks (own script)
-     - 288.4
-     - 291.6
+     - 288.6
+     - 291.9
    * - Skew, slow / typical / fast (own script)
-     - 65.8 / 53.8 / 52.0
-     - 66.2 / 54.1 / 51.7
+     - 65.5 / 55.0 / 53.7
+     - 65.9 / 54.7 / 53.5
    * - Clock-pin slew at TT, every sink (own script)
-     - 31.2
+     - 31.1
      - 31.2
    * - IR drop, VDD / VSS
-     - 1.28% / 1.32%
-     - 1.29% / 1.32%
+     - 1.18% / 1.32%
+     - 1.18% / 1.32%
    * - Power
-     - 76.0 mW
-     - 76.2 mW
-   * - Cells touched, nets rerouted
+     - 76.3 mW
+     - 76.5 mW
+   * - Cells swapped to SLVT, touched, nets rerouted
      -
-     - 0, 0
+     - 11, 0, 0
 
-Both levels passed sign-off and every own check, and the ECO's setup margin at the slow corner is small.
+Both levels passed sign-off and every own check. Setup at the slow corner meets the 10 ps target on both
+levels, and hold misses the 8 ps target at the fast corner at one scan hop (see Clock trees).
 
 RTL freeze
 ----------
