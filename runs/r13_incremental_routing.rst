@@ -108,6 +108,11 @@ incremental guide shares a full track with a net that keeps its wiring. The glob
 session starts incrementally from the database, and whether it counts the kept wiring's use of those tracks
 was not established.
 
+A fourth trial, r13d, ran the global router over every net in the final stage's session ahead of the
+incremental window, so that the touched nets' guides would count the kept nets' tracks. It reached its first
+routing attempt at 23:02 beside r14's sign-off and was stopped before that attempt's first pass ended, when the
+machine had 8 GB left; its script change was not kept.
+
 Decision
 --------
 
