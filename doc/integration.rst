@@ -941,7 +941,11 @@ mode sign-off gives the ECO level 6,013.4 ps of setup and 27.0 ps of hold at the
      - 4.6
      - 6.6
 
-.. list-table:: Paths between the clocks, functional mode, both pins in phase (r12e, ps)
+Hold at the fast corner, 4.6 ps on r14 and 6.6 ps on r14e, stays under the 8 ps that release 1.1 aimed for.
+On both levels it binds at one scan hop, from ``u_pixel_pipe.u_grain_side_delay.stages[93]`` to the scan input
+of ``u_histogram.clear_addr[2]``, which the ECO left alone because its hold repair works to a margin of 2 ps.
+
+.. list-table:: Paths between the clocks, functional mode, both pins in phase (r14e, ps)
    :header-rows: 1
 
    * - Corner
@@ -950,23 +954,23 @@ mode sign-off gives the ECO level 6,013.4 ps of setup and 27.0 ps of hold at the
      - ``cfg_clk`` to ``clk``, setup
      - ``cfg_clk`` to ``clk``, hold
    * - slow
-     - 432.3
-     - 52.4
-     - 534.4
-     - 51.6
+     - 426.8
+     - 66.8
+     - 530.3
+     - 65.9
    * - typical
-     - 580.3
-     - 35.6
-     - 659.8
-     - 27.4
+     - 576.1
+     - 46.2
+     - 657.4
+     - 39.7
    * - fast
-     - 660.9
-     - 27.1
-     - 730.1
-     - 11.3
+     - 659.1
+     - 35.5
+     - 728.4
+     - 21.1
 
-The window for ``cfg_clk`` is therefore the frozen level's, at most 27 ps after ``clk`` and at most 11 ps before
-it, both bounds again set at the fast corner.
+The window for ``cfg_clk`` is therefore at most 35 ps after ``clk`` and at most 21 ps before it, 1 ps less on the
+late side than the frozen level's, with both bounds again set at the fast corner.
 
 The clock tree is the frozen level's, and the added wire capacitance makes it slightly slower. The project's own
 check reads the scaled rules on the ECO level and takes insertion and skew over all 8,534 clock sinks of both
@@ -1009,7 +1013,7 @@ Sign-off's clock-pin slew over the 8,524 register pins at the typical corner is 
 (29.0 ps on r14). The ECO level's views carry its own insertion delay, measured as for the frozen level in
 `Insertion delay`_, and the SoC balances its tree to these figures.
 
-.. list-table:: Insertion delay from the clock pins (r12e, ps)
+.. list-table:: Insertion delay from the clock pins (r14e, ps)
    :header-rows: 1
 
    * - Corner
@@ -1018,49 +1022,49 @@ Sign-off's clock-pin slew over the 8,524 register pins at the typical corner is 
      - Port registers, earliest
      - Port registers, mean
      - Port registers, latest
-     - Mean, with sign-off's driver
+     - Mean over every register, with sign-off's driver
    * - slow
      - ``clk``
-     - 189.3 to 264.8
-     - 179.8
-     - 225.4
-     - 268.6
-     - 243.7
+     - 180.4 to 278.3
+     - 180.4
+     - 225.9
+     - 270.0
+     - 244.0
    * - slow
      - ``cfg_clk``
-     - 210.9 to 251.1
-     - 200.3
-     - 238.4
-     - 263.7
-     - 241.7
+     - 200.6 to 265.8
+     - 200.6
+     - 239.9
+     - 265.8
+     - 243.3
    * - typical
      - ``clk``
-     - 152.7 to 213.0
-     - 145.1
-     - 181.4
-     - 219.3
-     - 193.6
+     - 145.3 to 224.0
+     - 145.3
+     - 181.9
+     - 220.9
+     - 193.9
    * - typical
      - ``cfg_clk``
-     - 164.4 to 196.4
-     - 156.2
-     - 186.0
-     - 206.2
-     - 188.3
+     - 156.3 to 207.2
+     - 156.3
+     - 187.2
+     - 207.2
+     - 189.5
    * - fast
      - ``clk``
-     - 133.1 to 189.3
-     - 126.5
-     - 159.2
-     - 195.7
-     - 168.4
+     - 126.6 to 200.7
+     - 126.6
+     - 159.6
+     - 197.5
+     - 168.6
    * - fast
      - ``cfg_clk``
-     - 141.4 to 168.5
+     - 134.3 to 177.4
      - 134.3
-     - 159.1
-     - 177.0
-     - 160.8
+     - 160.1
+     - 177.4
+     - 161.8
 
 Power and IR drop are sign-off's, at the typical corner with the same workload as in `Power`_ and on the scaled
 extraction. They are estimates for the same reason. Two copies of the ECO level draw 152.9 mW, about 218 mA at
@@ -1097,5 +1101,6 @@ extraction. They are estimates for the same reason. Two copies of the ECO level 
      - 1.32%, 9.2 mV
      - 1.32%, 9.2 mV
 
-The Vt mix of r12e is that of r12, 1.27% (1,001 of 78,564) of the standard cells in SLVT. The ECO level's views
+The Vt mix of r14e is 1.20% (1,012 of 84,321) of the standard cells in SLVT, the frozen level's 1,001 and the
+11 swapped cells. The ECO level's views
 passed the same checks as the frozen level's (abstract, Liberty read-back, layout).
