@@ -739,8 +739,9 @@ setup, hold and clock-tree arc again with the SDC's derates and writes that valu
 clock-to-output table by the ratio of its latest arrival with and without derates. It stops unless each setup,
 hold and clock-tree arc, timed without derates, equals what ``write_timing_model`` wrote. The model is written
 before anything else is timed in its session, because after a timing update its clock-to-output arcs came out
-12 to 15 ps later than the timer's arrival. The views of release 1.0 have both faults. The derated views below
-are r12's, rebuilt at 062240f, and their clock-tree arcs are given in `Insertion delay`_.
+12 to 15 ps later than the timer's arrival. The views of release 1.0 (r12 and r12e) have both faults. The
+views of release 1.1 below are those of r14 and r14e, written with both fixes, and their clock-tree arcs are
+given in `Insertion delay`_ and `ECO level`_.
 
 ``make handoff-compare`` compares the views of a level with its extracted block. At each corner it times every
 port twice with sign-off's drivers, loads and budgets, once on the block with the hand-off's SPEF and once
@@ -749,80 +750,102 @@ over the ports of each kind. A positive figure is slack that the view shows and 
 sessions count the budgets from an ideal edge plus the block's mean arrival over every register, because the
 top netlist has no register to serve as the reference pin.
 
-.. list-table:: Slack through the view less slack on the block (r12, ps)
+.. list-table:: Slack through the view less slack on the block, release 1.1 (r14, r14e) and release 1.0 (r12), ps
    :header-rows: 1
 
    * - Corner
      - Ports
-     - Setup, derated views
-     - Hold, derated views
+     - Setup, r14
+     - Hold, r14
+     - Setup, r14e
+     - Hold, r14e
      - Setup, release 1.0 views
      - Hold, release 1.0 views
    * - slow
      - inputs
-     - -1.4 to 4.1
-     - -2.7 to 2.4
+     - 0.9 to 4.1
+     - -2.6 to 0.4
+     - 0.9 to 4.3
+     - -2.8 to 0.5
      - 14.5 to 53.3
      - 13.3 to 23.5
    * - slow
      - functional outputs
-     - 2.5 to 4.4
-     - 44.6 to 154.9
+     - 2.4 to 5.0
+     - 44.9 to 156.9
+     - 2.3 to 5.0
+     - 45.3 to 161.5
      - 5.2 to 19.1
      - 38.7 to 143.4
    * - slow
      - scan outputs
-     - 3.2 to 16.4
-     - 40.6 to 67.3
+     - 3.1 to 16.9
+     - 40.4 to 67.5
+     - 3.0 to 16.9
+     - 41.7 to 68.2
      - 6.0 to 15.7
      - 37.8 to 58.6
    * - typical
      - inputs
-     - -1.3 to 3.6
-     - -2.6 to 1.7
+     - 0.3 to 3.6
+     - -2.8 to 0.3
+     - 0.0 to 3.7
+     - -2.9 to 0.5
      - 12.3 to 38.2
      - 9.2 to 17.5
    * - typical
      - functional outputs
-     - 0.6 to 3.3
-     - 34.1 to 116.8
+     - 0.5 to 3.8
+     - 34.2 to 118.8
+     - 0.5 to 3.9
+     - 34.4 to 122.3
      - 4.1 to 14.0
      - 29.2 to 106.9
    * - typical
      - scan outputs
-     - 1.3 to 17.4
-     - 26.9 to 48.8
+     - 1.2 to 18.0
+     - 26.6 to 48.9
+     - 1.2 to 18.0
+     - 27.4 to 49.8
      - 4.5 to 12.1
      - 29.8 to 44.0
    * - fast
      - inputs
-     - -1.3 to 2.8
-     - -2.4 to 1.4
+     - -0.4 to 2.8
+     - -2.5 to 1.3
+     - -0.7 to 2.9
+     - -2.5 to 1.5
      - 10.4 to 29.9
      - 7.3 to 14.6
    * - fast
      - functional outputs
-     - -0.1 to 2.7
-     - 28.3 to 96.1
+     - -0.2 to 3.2
+     - 28.2 to 98.2
+     - -0.2 to 3.1
+     - 28.4 to 100.4
      - 4.2 to 11.7
      - 23.4 to 87.0
    * - fast
      - scan outputs
-     - 0.6 to 18.2
-     - 19.2 to 38.5
+     - 0.5 to 18.7
+     - 18.8 to 38.6
+     - 0.5 to 18.7
+     - 19.6 to 39.3
      - 4.3 to 11.5
      - 24.4 to 36.0
 
-With the derated views, the SoC keeps the highest setup figure of each row as setup margin at those ports, and
-the highest hold figure of the inputs as hold margin. These remain from the drivers, whose transition and load
-at each pin the views reduce to an ideal edge and a pin capacitance. The scan outputs read most at
+With the views of release 1.1, the SoC keeps the highest setup figure of each row as setup margin at those
+ports, and the highest hold figure of the inputs as hold margin. These remain from the drivers, whose transition
+and load at each pin the views reduce to an ideal edge and a pin capacitance. The scan outputs read most at
 ``scan_out[15]``, whose port is reached over a long wire that the view's tables understate. Each output has one
 clock-to-output arc, which is its latest path, so hold at the outputs must not be judged from the views.
 Sign-off holds every output to its minimum delay of 0 ps from the mean arrival over every register, and the SoC
 meets hold at the outputs by its budget.
 
-The figures are of r12's frozen database (SHA-256 beginning ``352fe478``) with its release 1.0 views and with
-the views rebuilt at 062240f, each in a run of about 3.5 minutes for the three corners:
+The figures of release 1.1 are of r14's frozen database (SHA-256 beginning ``40bb0773``) and r14e's ECO
+database (``7b7f8c61``), each with its own views, in runs of about 4 minutes each for the three corners with
+the scripts of e5f0161. Those of release 1.0 are of r12's frozen database (``352fe478``) with its views.
+Each run is one command:
 
 .. code-block:: sh
 
@@ -835,7 +858,7 @@ views' folder. The target fails on a missing file, a line of either session that
 without a figure on either side, except ``scan_en`` and the four tied outputs, which have no arc.
 ``make handoff-selftest`` shows the comparison failing on a view session without a figure at ``cfg_irq`` and on
 a line that it cannot parse. The views of each release are compared in the same way, and their figures replace
-those above together with the name of the run.
+those of release 1.1 above together with the name of the run.
 
 Current database
 ----------------
@@ -901,8 +924,8 @@ M3 and by 6% on M4 to M7, in the flow's layer RC and in the extraction rules. Th
 and signed off with the scaled rules, and its hand-off views are written from them.
 
 r14's frozen database contains no instance of a banned master, and on the scaled extraction it has no hold,
-slew or capacitance miss. Its setup at the slow corner falls to 0.2 ps there, below the ECO's goal of
-12 ps. The ECO (r14e) therefore swapped 11 combinational cells on those paths from LVT to their SLVT twins,
+slew or capacitance miss, but its setup at the slow corner falls to 0.2 ps, below the ECO's goal of 12 ps. The
+ECO (r14e) therefore swapped 11 combinational cells on the 35 paths under 12 ps from LVT to their SLVT twins,
 which have the same footprint and pins, and replaced, moved and added no other cell. No net was touched or
 rerouted, the wiring of all 84,793 nets is the frozen level's, and the clock tree kept its 826 cells and 9,666
 sinks. The outline, memory placement, pins and straps above hold for the ECO level unchanged, as read from its
