@@ -5,6 +5,7 @@
     "rtl/tables_pkg.sv",
     "rtl/coefficients/coeff_s64_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/memory_clock_gate.sv",
     "rtl/delay_line.sv",
     "rtl/partial_products.sv",
     "rtl/compressor_tree.sv",

@@ -374,6 +374,7 @@ module hdr_to_sdr (
   for (genvar b = 0; b < 2; b++) begin : u_template_bank
     sram_256x128 u_sram (
       .clk(clk),
+      .scan_en(scan_en),
       .chip_enable(template_enable[b]),
       .write_enable(template_write[b]),
       .address(template_addr[b]),
@@ -386,6 +387,7 @@ module hdr_to_sdr (
   for (genvar b = 0; b < 2; b++) begin : u_gain_bank
     sram_256x32 u_sram (
       .clk(clk),
+      .scan_en(scan_en),
       .chip_enable(gain_rd_req[b] | gain_write[b]),
       .write_enable(gain_write[b] & ~gain_rd_req[b]),
       .address(gain_rd_req[b] ? gain_rd_addr : gain_write_addr),
@@ -397,6 +399,7 @@ module hdr_to_sdr (
   for (genvar b = 0; b < 2; b++) begin : u_scale_bank
     sram_256x32 u_sram (
       .clk(clk),
+      .scan_en(scan_en),
       .chip_enable(scale_rd_req[b] | scale_write[b]),
       .write_enable(scale_write[b] & ~scale_rd_req[b]),
       .address(scale_rd_req[b] ? scale_rd_addr : scale_write_addr),
@@ -408,6 +411,7 @@ module hdr_to_sdr (
   for (genvar b = 0; b < 2; b++) begin : u_hist_bank
     sram_128x64_2p u_sram (
       .clk(clk),
+      .scan_en(scan_en),
       .read_enable(hist_read[b]),
       .read_address(hist_read_addr[b]),
       .read_data(hist_read_data[b]),

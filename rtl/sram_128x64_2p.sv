@@ -1,5 +1,6 @@
 module sram_128x64_2p (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -9,12 +10,30 @@ module sram_128x64_2p (
   input  logic [63:0] write_mask
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // each port sees an edge only in a cycle that uses it
+  memory_clock_gate u_read_clock_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .test_enable(scan_en),
+    .gclk(read_clk)
+  );
+
+  memory_clock_gate u_write_clock_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .test_enable(scan_en),
+    .gclk(write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk(clk),
+    .rclk(read_clk),
     .ren_in(read_enable),
     .raddr_in(read_address),
     .rdata_out(read_data),
-    .wclk(clk),
+    .wclk(write_clk),
     .wen_in(write_enable),
     .waddr_in(write_address),
     .wdata_in(write_data),
