@@ -72,8 +72,9 @@ export CTS_BUF_DISTANCE = 60
 export CLOCK_GATE_RADIUS = 60
 export CLOCK_BALANCE_TCL = $(flow_dir)/clock_balance.tcl
 export CLOCK_BALANCE_WINDOW = 55
-# A BUFx4f drove each memory's two clock pins at 71.3 ps of slew at the typical corner, 34 ps after the
-# leaves, and the balancing then delayed 196 register pins to it (r09).
+# Each memory's clock gates hang behind a buffer of their own, which drives the 30 to 75 um of wire from the
+# tree to the gates beside the macro. A BUFx4f drove a memory's two clock pins at 71.3 ps of slew at the
+# typical corner (r09).
 export MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 # Slew and capacitance are repaired to 85% and 90% of the Liberty limits before routing. In r10 a scan hop of
 # 80 um reached 327 ps of slew at the slow corner on the extracted block against 320, and the update adds up

@@ -1,25 +1,56 @@
 # clock wires are estimated on M5, where the trees are routed
 set_wire_rc -clock -layer M5
 
-# memory clock pins
-# The tree builder puts the memories on a macro tree that arrives far from the registers, so their clock
-# pins leave the net here and join the register tree's nearest leaf after it is built.
-global memory_clock_pins
-set memory_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+# memory clock gates
+# Each memory clock pin has a gate of its own in the memory wrapper. The tree builder would put the gates'
+# clock pins on a macro tree that arrives far from the registers, so each gate's CLK leaves the net here
+# and joins the register tree one level above its nearest leaf after the tree is built. The macro pin
+# stays on the gate's output.
+global memory_gates
+set memory_gates {}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [lsearch {clk rclk wclk} [[$iterm getMTerm] getName]] < 0} {
+    if {[lsearch {clk rclk wclk} [[$iterm getMTerm] getName]] < 0} {
       continue
     }
-    lappend memory_clock_pins [list $iterm [$net getName]]
-    $iterm disconnect
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 951 "pre_cts: $pin_name is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    if {[llength [$net getITerms]] != 2} {
+      utl::error FLW 952 "pre_cts: the gate of $pin_name drives other loads"
+    }
+    set clock_pin [$gate findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    if {$clock_net eq "NULL"} {
+      utl::error FLW 953 "pre_cts: [$gate getName] has no clock"
+    }
+    lappend memory_gates [list $gate $inst $iterm [$clock_net getName]]
+    $clock_pin disconnect
+
+    # beside the macro's pin edge, outside the macro
+    lassign [$iterm getAvgXY] found x y
+    set macro_box [$inst getBBox]
+    set gate_width [[$gate getMaster] getWidth]
+    set gate_height [[$gate getMaster] getHeight]
+    if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+      set gate_x [expr {[$macro_box xMin] - 2 * $dbu - $gate_width}]
+    } else {
+      set gate_x [expr {[$macro_box xMax] + 2 * $dbu}]
+    }
+    $gate setLocation $gate_x [expr {$y - $gate_height / 2}]
+    $gate setPlacementStatus PLACED
   }
 }
-puts "pre_cts: [llength $memory_clock_pins] memory clock pins taken off the tree"
+puts "pre_cts: [llength $memory_gates] memory clock gates taken off the tree"
 
 # clock gates split by region
 # The placer puts a clock gate next to its enable logic, and some gates clock registers spread over most of the
@@ -91,12 +122,11 @@ proc sink_regions {points radius} {
   return [list $centers $members]
 }
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set radius [expr {$::env(CLOCK_GATE_RADIUS) * $dbu}]
 set gates {}
+set memory_gate_names [lmap entry $memory_gates {[lindex $entry 0] getName}]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $memory_gate_names [$inst getName]] < 0} {
     lappend gates $inst
   }
 }

@@ -211,3 +211,69 @@ proc scan_order::run {chains} {
   }
   utl::info FLW 946 "scan order: $total flops in $chains chains, hops between leaves $before before and $after after, $removed idle buffers removed"
 }
+
+# the clock gate whose tree clocks a pin, or the clock port
+proc scan_order::clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "port [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return "gate [$inst getName]"
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return "cell [$inst getName]"
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# lockup latches on hops out of a gate's tree
+# A hop from a flop behind a clock gate's region tree to a flop on another subtree launches and captures on
+# clocks that the tree balances only roughly, and the routed arrivals can differ from the estimate by 30 ps
+# (r14: +4.6 ps of hold at FF on such a hop). A latch on the launch clock, transparent while it is low, holds
+# the bit for half a cycle after the launch edge, so the hop's hold no longer rests on that skew.
+proc scan_order::lockups {chains} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    utl::error FLW 947 "scan order: no DLLx1_ASAP7_75t_L master"
+  }
+  set count 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set flops [trace $chain]
+    for {set index 1} {$index < [llength $flops]} {incr index} {
+      set launch [lindex $flops [expr {$index - 1}]]
+      set capture [lindex $flops $index]
+      set launch_root [clock_root [$launch findITerm CLK]]
+      if {[lindex $launch_root 0] ne "gate"} {
+        continue
+      }
+      if {[clock_root [$capture findITerm CLK]] eq $launch_root} {
+        continue
+      }
+      set latch [odb::dbInst_create $block $master scan_lockup_$count]
+      set net [odb::dbNet_create $block scan_lockup_net_$count]
+      set scan_input [$capture findITerm SI]
+      [$latch findITerm D] connect [$scan_input getNet]
+      [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+      $scan_input disconnect
+      $scan_input connect $net
+      [$latch findITerm Q] connect $net
+      set box [$launch getBBox]
+      $latch setLocation [$box xMin] [$box yMin]
+      $latch setPlacementStatus PLACED
+      incr count
+    }
+  }
+  global_connect
+  utl::info FLW 948 "scan order: $count lockup latches on hops out of a clock gate's tree"
+}

@@ -72,3 +72,8 @@ reason = "the two top bits of the output word pad three 10-bit components and ar
 what = "constant_output"
 names = ["cfg_bresp[0]", "cfg_rresp[0]"]
 reason = "the slave answers OKAY (00) or SLVERR (10) only, so the low bit of each response is zero by the interface"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on scan hops out of a clock gate's tree, transparent while the launch clock is low, so that such a hop holds for half a cycle whatever the skew between the two subtrees"
