@@ -12,6 +12,10 @@ CLOCK_INSERTION_LIMIT ?= 350
 CLOCK_SKEW_LIMIT ?= 80
 # clock-pin slew at the typical corner, with room for the late kit update's wire capacitance
 CLOCK_SLEW_LIMIT ?= 54
+# clk of the six single-port banks, rclk and wclk of the two histogram banks
+MEMORY_CLOCK_PINS ?= 10
+# A database from before the tree has no lockup latches, so set 0 to trace its chains without the latch rule.
+SCAN_LOCKUPS ?= 1
 
 checks_openroad = openroad -no_init -exit -threads $(CHECKS_JOBS)
 # The shift takes under two thousand cycles, so the model is compiled without optimization, which cuts
@@ -37,11 +41,12 @@ checks_elaborate = yosys -q -p "read_liberty -lib $(checks_liberty_dir)/asap7sc7
 # where the silicon is reset. Set RESET_XCHECK_NETLIST to simulate another netlist.
 RESET_XCHECK_NETLIST ?= $(CHECKS_DIR)/reset_xcheck/rtl.v
 
-.PHONY: own-checks own-checks-selftest own-checks-selftest-placed own-checks-selftest-tree vt-mix utilization scan-shift reset-xcheck clock-tree
+.PHONY: own-checks own-checks-selftest own-checks-selftest-placed own-checks-selftest-tree vt-mix utilization scan-shift reset-xcheck \
+  clock-tree memory-gates
 
 # every check runs, and the target fails if any of them fails
 own-checks:
-	@status=0; for check in vt-mix utilization scan-shift reset-xcheck clock-tree; do \
+	@status=0; for check in vt-mix utilization scan-shift reset-xcheck clock-tree memory-gates; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "own checks: $$check FAIL"; status=1; }; done; \
 	exit $$status
 
@@ -61,8 +66,8 @@ $(CHECKS_DIR)/cells.v:
 # scan shift on the netlist written from the database
 scan-shift: $(CHECKS_DIR)/cells.v
 	rm -rf $(CHECKS_DIR)/scan_shift
-	SCAN_ODB=$(CHECKS_ODB) SCAN_OUTPUT=$(CHECKS_DIR)/scan_shift $(checks_openroad) scripts/scan_shift/scan_netlist.tcl
-	$(checks_verilator) -Mdir $(CHECKS_DIR)/scan_shift/obj $(CHECKS_DIR)/cells.v scripts/scan_shift/ICGx1_ASAP7_75t_L.v \
+	SCAN_ODB=$(CHECKS_ODB) SCAN_OUTPUT=$(CHECKS_DIR)/scan_shift SCAN_LOCKUPS=$(SCAN_LOCKUPS) $(checks_openroad) scripts/scan_shift/scan_netlist.tcl
+	$(checks_verilator) -Mdir $(CHECKS_DIR)/scan_shift/obj $(CHECKS_DIR)/cells.v scripts/scan_shift/clock_gates.v \
 	  $(checks_macro_models) $(CHECKS_DIR)/scan_shift/netlist.v scripts/scan_shift/scan_shift_tb.sv \
 	  > $(CHECKS_DIR)/scan_shift/verilator.log 2>&1 || { tail -20 $(CHECKS_DIR)/scan_shift/verilator.log; exit 1; }
 	$(CHECKS_DIR)/scan_shift/obj/scan_shift +lengths=$(CHECKS_DIR)/scan_shift/chain_lengths.txt
@@ -74,7 +79,7 @@ $(CHECKS_DIR)/reset_xcheck/rtl.v: design.json $(checks_rtl)
 	mv $@.new $@
 
 reset-xcheck: $(CHECKS_DIR)/cells.v $(RESET_XCHECK_NETLIST)
-	$(checks_iverilog) -o $(CHECKS_DIR)/reset_xcheck/sim.vvp $(CHECKS_DIR)/cells.v scripts/scan_shift/ICGx1_ASAP7_75t_L.v \
+	$(checks_iverilog) -o $(CHECKS_DIR)/reset_xcheck/sim.vvp $(CHECKS_DIR)/cells.v scripts/scan_shift/clock_gates.v \
 	  $(checks_macro_models) $(RESET_XCHECK_NETLIST) scripts/reset_xcheck/reset_xcheck_tb.sv
 	vvp -n $(CHECKS_DIR)/reset_xcheck/sim.vvp
 
@@ -104,6 +109,10 @@ clock-tree:
 	if [ $$status = 0 ]; then echo "clock tree: PASS"; else echo "clock tree: FAIL"; fi; \
 	exit $$status
 
+# every macro clock pin on a clock gate of its own
+memory-gates:
+	MEMORY_GATES_ODB=$(CHECKS_ODB) MEMORY_GATES_PINS=$(MEMORY_CLOCK_PINS) $(checks_openroad) scripts/memory_clock_gates.tcl
+
 # the self-test takes the database of the tree step, and builds it if missing
 $(CHECKS_TREE_ODB):
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cts
@@ -127,12 +136,22 @@ own-checks-selftest-placed: $(CHECKS_DIR)/cells.v $(CHECKS_SELFTEST_ODB)
 	! UTILIZATION_ODB=$(checks_selftest)/placed/no_macros.odb UTILIZATION_BAND="$(UTILIZATION_BAND)" $(checks_openroad) \
 	  scripts/utilization.tcl > $(checks_selftest)/placed/utilization.log 2>&1
 	grep "utilization: FAIL, .* is outside" $(checks_selftest)/placed/utilization.log
+	! MEMORY_GATES_ODB=$(checks_selftest)/placed/no_macros.odb MEMORY_GATES_PINS=$(MEMORY_CLOCK_PINS) $(checks_openroad) \
+	  scripts/memory_clock_gates.tcl > $(checks_selftest)/placed/memory_gates.log 2>&1
+	grep "memory clock gates: no macro in" $(checks_selftest)/placed/memory_gates.log
+
+	@echo "self-test: lockup latches required on the placed database, which has none"
+	! SCAN_ODB=$(CHECKS_SELFTEST_ODB) SCAN_OUTPUT=$(checks_selftest)/placed/lockups $(checks_openroad) \
+	  scripts/scan_shift/scan_netlist.tcl > $(checks_selftest)/placed/lockups.log 2>&1
+	grep "scan lockup latches: .* has no lockup latch" $(checks_selftest)/placed/lockups.log
+	grep "scan netlist: FAIL, [0-9]* hops with a missing or misplaced lockup latch" $(checks_selftest)/placed/lockups.log
 
 	@echo "self-test: scan shift with a loop in chain 0, chains 2 and 3 crossed, and chain 4 on both clocks"
-	SCAN_ODB=$(CHECKS_SELFTEST_ODB) SCAN_OUTPUT=$(checks_selftest)/placed/scan $(checks_openroad) scripts/scan_shift/scan_netlist.tcl
+	SCAN_ODB=$(CHECKS_SELFTEST_ODB) SCAN_OUTPUT=$(checks_selftest)/placed/scan SCAN_LOCKUPS=0 $(checks_openroad) \
+	  scripts/scan_shift/scan_netlist.tcl
 	python3 scripts/scan_shift/break_chains.py $(checks_selftest)/placed/scan/netlist.v $(checks_selftest)/placed/scan/chain_order.txt \
 	  $(checks_selftest)/placed/scan/broken.v
-	$(checks_verilator) -Mdir $(checks_selftest)/placed/scan/obj $(CHECKS_DIR)/cells.v scripts/scan_shift/ICGx1_ASAP7_75t_L.v \
+	$(checks_verilator) -Mdir $(checks_selftest)/placed/scan/obj $(CHECKS_DIR)/cells.v scripts/scan_shift/clock_gates.v \
 	  $(checks_macro_models) $(checks_selftest)/placed/scan/broken.v scripts/scan_shift/scan_shift_tb.sv \
 	  > $(checks_selftest)/placed/scan/verilator.log 2>&1 || { tail -20 $(checks_selftest)/placed/scan/verilator.log; exit 1; }
 	! $(checks_selftest)/placed/scan/obj/scan_shift +lengths=$(checks_selftest)/placed/scan/chain_lengths.txt > $(checks_selftest)/placed/scan_shift.log 2>&1
@@ -143,7 +162,7 @@ own-checks-selftest-placed: $(CHECKS_DIR)/cells.v $(CHECKS_SELFTEST_ODB)
 	sed '0,/read_valid <= 1.b0;/{/read_valid <= 1.b0;/d}' rtl/axil_slave.sv > $(checks_selftest)/placed/rtl/axil_slave.sv
 	! cmp -s rtl/axil_slave.sv $(checks_selftest)/placed/rtl/axil_slave.sv
 	$(call checks_elaborate,$(patsubst rtl/axil_slave.sv,$(checks_selftest)/placed/rtl/axil_slave.sv,$(checks_rtl)),$(checks_selftest)/placed/rtl.v)
-	$(checks_iverilog) -o $(checks_selftest)/placed/reset_xcheck.vvp $(CHECKS_DIR)/cells.v scripts/scan_shift/ICGx1_ASAP7_75t_L.v \
+	$(checks_iverilog) -o $(checks_selftest)/placed/reset_xcheck.vvp $(CHECKS_DIR)/cells.v scripts/scan_shift/clock_gates.v \
 	  $(checks_macro_models) $(checks_selftest)/placed/rtl.v scripts/reset_xcheck/reset_xcheck_tb.sv
 	! vvp -n $(checks_selftest)/placed/reset_xcheck.vvp > $(checks_selftest)/placed/reset_xcheck.log 2>&1
 	grep "unknown:.* cfg_rvalid" $(checks_selftest)/placed/reset_xcheck.log
@@ -165,3 +184,12 @@ own-checks-selftest-tree: $(CHECKS_TREE_ODB)
 	  CLOCK_TREE_LIBRARIES=$(checks_selftest)/tree/libraries.txt $(clock_tree_run) > $(checks_selftest)/tree/clock_slew.log 2>&1
 	grep "clock-pin slew .* is over 10 ps" $(checks_selftest)/tree/clock_slew.log
 	grep "clock tree func typical: FAIL" $(checks_selftest)/tree/clock_slew.log
+
+	@echo "self-test: memory clock gates with a pin on its gate's clock net, a shared gate and an x1 gate"
+	BAD_ODB=$(CHECKS_TREE_ODB) BAD_OUTPUT=$(checks_selftest)/tree $(checks_openroad) scripts/memory_clock_gates_bad_input.tcl
+	! MEMORY_GATES_ODB=$(checks_selftest)/tree/memory_clock_gates_bad.odb MEMORY_GATES_PINS=$(MEMORY_CLOCK_PINS) $(checks_openroad) \
+	  scripts/memory_clock_gates.tcl > $(checks_selftest)/tree/memory_gates.log 2>&1
+	grep "memory clock gates: .*, not by a clock gate" $(checks_selftest)/tree/memory_gates.log
+	grep "memory clock gates: .* is shared by" $(checks_selftest)/tree/memory_gates.log
+	grep "memory clock gates: .* not an LVT gate of drive 5 or more" $(checks_selftest)/tree/memory_gates.log
+	grep "memory clock gates: FAIL" $(checks_selftest)/tree/memory_gates.log

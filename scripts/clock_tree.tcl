@@ -158,6 +158,7 @@ if {![llength $clocks]} {
 }
 set sinks {}
 set gates {}
+set tree_pins {}
 set tree_nets {}
 set other_loads {}
 foreach clock_name $clocks {
@@ -192,6 +193,9 @@ foreach clock_name $clocks {
       }
       if {$role eq "gate" && $pin_name eq "CLK"} {
         lappend gates [$inst getName]
+      }
+      if {$role in {buffer inverter}} {
+        lappend tree_pins $full_name
       }
       if {$role in {buffer inverter} || ($role eq "gate" && $pin_name eq "CLK")} {
         foreach output [$inst getITerms] {
@@ -358,6 +362,39 @@ dict for {full_name sink} $sinks {
     }
   }
 }
+# the clock pins of the gates, which drive the memory pins and the registers behind them
+set sink_slew $worst_slew
+set sink_slew_pin $worst_slew_pin
+set gate_slew 0.0
+set gate_slew_pin ""
+foreach gate [lsort -unique $gates] {
+  set pin [get_pins $gate/CLK]
+  foreach transition {rise fall} {
+    set slew [finite [get_property $pin slew_max_$transition]]
+    if {$slew ne "" && $slew > $gate_slew} {
+      set gate_slew $slew
+      set gate_slew_pin $gate/CLK
+    }
+  }
+}
+if {$gate_slew > $worst_slew} {
+  set worst_slew $gate_slew
+  set worst_slew_pin $gate_slew_pin
+}
+
+# buffer and inverter inputs, which the limit does not cover
+set buffer_slew 0.0
+set buffer_slew_pin ""
+foreach tree_pin [lsort -unique $tree_pins] {
+  set pin [get_pins $tree_pin]
+  foreach transition {rise fall} {
+    set slew [finite [get_property $pin slew_max_$transition]]
+    if {$slew ne "" && $slew > $buffer_slew} {
+      set buffer_slew $slew
+      set buffer_slew_pin $tree_pin
+    }
+  }
+}
 if {[llength $unclocked]} {
   lappend failures "sinks without an arrival of their clock ([llength $unclocked]): [lrange $unclocked 0 4]"
 }
@@ -394,6 +431,10 @@ if {$lowest_early ne ""} {
   puts [format "%s: earliest early arrival %.1f ps, for information" $label $lowest_early]
 }
 puts [format "%s: worst clock-pin slew %.1f ps at %s" $label $worst_slew $worst_slew_pin]
+puts [format "%s: worst slew %.1f ps at a sink (%s), %.1f ps at a gate (%s), for information" $label \
+  $sink_slew $sink_slew_pin $gate_slew $gate_slew_pin]
+puts [format "%s: worst slew at a tree buffer's or inverter's input %.1f ps (%s), for information" $label \
+  $buffer_slew $buffer_slew_pin]
 if {[info exists range(clk)] && [info exists range(cfg_clk)]} {
   set inside [expr {[lindex $range(cfg_clk) 0] >= [lindex $range(clk) 0] && [lindex $range(cfg_clk) 1] <= [lindex $range(clk) 1]}]
   puts "$label: cfg_clk sinks [expr {$inside ? "inside" : "outside"}] the range of the clk sinks, for information"

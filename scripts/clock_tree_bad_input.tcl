@@ -52,21 +52,29 @@ foreach name [lsort $registers] {
 }
 
 # one memory clock pin left off the tree
+# A pin behind a clock gate is cut off with its gate, so that the gate stays the pin's only driver.
 set loose ""
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm clk]
-  if {[[$inst getMaster] isBlock] && $clock_pin ne "NULL"} {
+  if {![[$inst getMaster] isBlock] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    [[$driver getInst] findITerm CLK] disconnect
+    set loose "[$inst getName]/clk behind [[$driver getInst] getName]"
+  } else {
     $clock_pin disconnect
     set loose [$inst getName]/clk
-    break
   }
+  break
 }
 if {$moved eq "" || $loose eq ""} {
   puts "bad input: no register or no memory to change"
   exit 1
 }
 
-puts "bad input: $moved on [$root getName], $loose on no net"
+puts "bad input: $moved on [$root getName], $loose off the tree"
 set handle [open $output/clock_tree_moved.txt w]
 puts $handle $moved
 close $handle
