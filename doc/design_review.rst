@@ -133,7 +133,8 @@ These cases were found by reading the closure and the late kit update against th
        ECO cannot recover a leaf that is at the limit.
      - serious
      - Each memory has a clock buffer of its own instead of loading a register leaf, and the own clock script
-       holds every clock pin to 54 ps at TT on the frozen database.
+       holds every clock pin to 54 ps at TT on the frozen database. From release 1.2 each memory's clock gates
+       take the buffer's place.
      - ``make signoff`` (r12: 31.2 ps at TT over every clock pin, 31.2 ps on the ECO level r12e with the scaled
        rules); the ECO's sign-off and own clock script
    * - Repair that runs after incremental global routing has ended leaves a hold buffer on locked cells without a
@@ -162,3 +163,58 @@ These cases were found by reading the closure and the late kit update against th
        gate, and replaced as the specification gives.
      - the banned-cell script on both databases (``make banned-check``: r12 and r12e 0 instances, r11e 1), and its
        self-test on injected cells
+
+Power review
+------------
+
+These cases were found by reading the power section of the specification against release 1.1 as built (r14)
+and the kit's files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The first tree with gated memory clocks. The flow takes every macro ``clk``, ``rclk`` and ``wclk`` pin off
+       its net before the tree and looks for the leaf of that net afterwards. With a gate in the wrapper the net
+       is the gate's output, so no leaf matches and the stage stops. If the pin is hung on ``clk`` instead, it
+       returns to the ungated tree, the gate drives nothing and the 26.9 mW stays.
+     - serious
+     - The gate's clock pin, not the macro pin, is taken off before the tree and hung on the register tree after
+       it. The macro pin stays on the gate's output.
+     - r15's clock tree, with a netlist query in its run record showing every macro clock pin driven by a gate
+       of its own; sign-off's power on r15 and r15e with the memories split out
+   * - An ``ICGx1`` driving a macro clock pin (25 fF) and its wire gives about 210 ps of slew at TT against the
+       tree's 54 ps, 325 ps at SS beyond the view's 320 ps table, and about 450 ps of insertion against the
+       350 ps cap. Repair leaves clock nets alone and the ECO keeps the tree, so nothing would resize it later.
+     - serious
+     - The memory gates are ``ICGx5_ASAP7_75t_L`` (LVT, drive 5) behind ``memory_clock_gate``. SLVT gates are
+       banned by the kit update.
+     - own clock-pin slew and insertion script at every corner on r15 and r15e; the banned-cell script on both
+   * - A gate added behind each memory's clock buffer makes every macro clock later by its delay (about 58 ps
+       at SS and 30 ps at FF). Skew passes 80 ps at SS, the template banks' ``wd_in[93]`` hold (+9.9 and
+       +10.8 ps at FF in r14) falls to about -20 ps, and the paths out of the memories lose the same time. The
+       plan also held that the gate's delay helps the 50 ps input hold, which has the sign wrong.
+     - serious
+     - The gate takes the buffer's place, one level above a leaf, so its output arrives with the leaves at the
+       slow and the fast corner. The specification now states that a late memory clock makes the input hold
+       harder.
+     - own insertion and skew script with the gated pins among the sinks; sign-off hold at FF and setup at SS on
+       the memory pins (r15, r15e)
+   * - The hold margin after global routing is lowered from 26 ps. In r14 every endpoint stood at 26 ps or more
+       on the estimate, yet the template banks' data pins ended at +9.9 and +10.8 ps, an error of at least
+       16.1 ps, so any margin under about 24 ps can leave them under 8 ps, for a saving of about 0.3 mW.
+     - serious
+     - The margin stays at 26 ps.
+     - sign-off hold at FF on r15 and r15e, at least 8 ps
+   * - Chain order cannot mend the hop from ``u_pixel_pipe.u_grain_side_delay.stages[93]`` to
+       ``u_histogram.clear_addr[2]``. The chains were already ordered by estimated arrival, and at sign-off the
+       capture clock came 31.7 ps later, relative to the launch clock, than the estimate had it (+4.6 ps of hold
+       at FF in r14).
+     - serious
+     - Every hop from a clock gate's tree or one of its region copies to another subtree takes an LVT lockup
+       latch, transparent while the launch clock is low, chosen by structure after the chains are reordered.
+     - sign-off hold at FF on r15 and r15e; the own scan shift check through all 16 chains with the latches in

@@ -5,8 +5,8 @@ HDR-to-SDR converter specification
 It adds film grain scaled by the output luma, and it adapts its tone curve between frames from a histogram of
 the peak component. It is a hard macro on ASAP7, placed twice in the decoder SoC, with one flat level, a core
 clock ``clk`` at 1.0 GHz, a register clock ``cfg_clk`` at 500 MHz and eight SRAM macros. The ports and
-registers are specified in the interface manual (``doc/interface.rst``). This document gives the data path,
-the number formats, the frame sequencing, the clocking, the resets, the floorplan and the test plan.
+registers are specified in the interface manual. This document gives the data path, the number formats, the
+frame sequencing, the clocking, the resets, the floorplan, the power and the test plan.
 
 Pixel pipeline
 --------------
@@ -423,16 +423,38 @@ block of the instance's name, so the macro's path is, for example, ``u_gain_bank
 project's own simulation models (``tb/models/``) have the LEF's pins and a plain overwrite. A read of a word
 being written returns the old word. A single-port bank with the chip enable low keeps its read data.
 
+Every macro clock pin has a clock gate of its own inside the wrapper (``memory_clock_gate``, an
+``ICGx5_ASAP7_75t_L``), ten gates in all: one on ``clk`` of each single-port bank and one on each of ``rclk``
+and ``wclk`` of each two-port bank. A gate is opened by the same request that drives its pin's enable (the chip
+enable for ``clk``, the read enable for ``rclk`` and the write enable for ``wclk``), and its test enable is
+``scan_en``. A bank therefore sees a clock edge only in a cycle that reads or writes it. A single-port bank that
+sees no edge keeps its read data, as it does with the chip enable low, so every reader sees the word that it
+would see with the pin clocked every cycle.
+
 Test
 ----
 
-Full scan with 16 chains, none mixing ``clk`` and ``cfg_clk``, so no lockup latch is needed. The chains are
-stitched by location at global placement, which fixes each chain's flops and ports. Once the trees are built,
-each chain is put in order of falling leaf arrival, with each leaf's flops in a nearest-neighbour walk, so that a
-shift hop either stays on one leaf or captures on a leaf that arrives no later than the launching one. Scan flops are ``SDFH`` cells, which have only an inverted output, so each chain inverts between cells.
-A project script swaps and stitches them on the database, because ``scan_replace`` fails on this kit. Clock gates
-are ``ICGx1_ASAP7_75t_L`` behind ``clock_gate``, with the test enable on ``scan_en``. The ``shift`` mode holds
-``scan_en`` at 1 by case analysis, and both clocks run at 10 ns.
+Full scan with 16 chains, none mixing ``clk`` and ``cfg_clk``. The chains are stitched by location at global
+placement, which fixes each chain's flops and ports. Once the trees are built, each chain is put in order of
+falling leaf arrival, with each leaf's flops in a nearest-neighbour walk, so that a shift hop either stays on one
+leaf or captures on a leaf that arrives no later than the launching one. Scan flops are ``SDFH`` cells, which
+have only an inverted output, so each chain inverts between cells. A project script swaps and stitches them on
+the database, because ``scan_replace`` fails on this kit.
+
+Order by estimated arrival does not hold every hop between subtrees. In r14 the chains were already in that
+order, yet on the hop from ``u_pixel_pipe.u_grain_side_delay.stages[93]`` to ``u_histogram.clear_addr[2]`` the
+routed capture clock arrived 31.7 ps later, relative to the launch clock, than the estimate had it, which left
++4.6 ps of hold at the fast corner. After the reordering, every hop whose launch flop is clocked through a clock
+gate or one of its region copies, and whose capture flop is clocked from any other gate, copy or subtree, takes
+a lockup latch (``DLLx1_ASAP7_75t_L``, LVT, named ``scan_lockup_N``). The latch is transparent while its clock is
+low and is clocked by the launch flop's clock net, so it holds the shifted bit for the half cycle after the
+launch edge and the hop's hold no longer depends on the skew between the two subtrees. The rule reads only the
+structure of the clock nets, never an arrival time. The scan shift script shifts through all 16 chains with the
+latches in.
+
+Clock gates are ``ICGx1_ASAP7_75t_L`` behind ``clock_gate`` and, on the memory clock pins,
+``ICGx5_ASAP7_75t_L`` behind ``memory_clock_gate``, all with the test enable on ``scan_en``. The ``shift`` mode
+holds ``scan_en`` at 1 by case analysis, so every gate is open in shift, and both clocks run at 10 ns.
 
 Floorplan
 ---------
@@ -474,7 +496,9 @@ the columns from the macro footprints and the outline, each pair taking two macr
 
 Pixels enter on the west edge and leave on the east. The template stream and AXI4-Lite are on the north edge
 above their units, and both clocks enter side by side at the middle of the south edge. The pin order is
-``flow/pin_order.cfg``. The outline, the pins and the macro placement are frozen with the RTL.
+``flow/pin_order.cfg``. The outline, the pins and the macro placement are frozen with the RTL. Release 1.2 keeps
+the macro placement, and each memory clock gate is placed 2 um outside its macro's pin edge, beside the pin
+that it drives.
 
 The supply grid is one grid from the rails to M9, so that every via stack meets only straps of its own net.
 Signals use M1 to M7.
@@ -515,11 +539,23 @@ of that channel are fed from one end only.
 Clock trees
 -----------
 
-Clock wires are estimated on M5. The memory clock pins are taken off the net before the trees are built. After
-the tree, each memory gets a ``BUFx12f`` buffer of its own beside its clock pins, driven by the net that drives its
-nearest register leaf, so that a memory is clocked with the registers around it and loads no register leaf. The ``cfg_clk`` tree is shorter than the ``clk`` tree, so its root is delayed by buffers until the mean arrival
-of its registers is within one buffer of that of the ``clk`` registers. Insertion delay and skew are measured over
-the sinks of both clocks together, memories included.
+Clock wires are estimated on M5. Before the trees are built, the clock pin (``CLK``) of every memory clock gate
+is taken off its net, and the macro pin stays on the gate's output. After the tree, each memory takes the
+register leaf nearest its clock pins, one leaf to a memory, and its gates are driven by a ``BUFx12f`` SLVT
+buffer of their own, hung on the net that drives that leaf's buffer. The gates stand beside the macro, 30 to
+75 um from that net's driver, so the buffer stands halfway and drives the wire. Hung there, the buffer and the
+LVT gate bring the macro pin later than the leaf's registers, so while a memory pin arrives more than 12 ps
+after its leaf's registers on the placement estimate, the buffer moves one level up the tree and back to
+halfway. Every memory settles two levels higher, within about 10 ps of its leaf. The memory gates are LVT of
+drive 5, because the ``ICGx1`` of ``clock_gate`` gives about 210 ps of slew at a macro clock pin (25 fF) and its
+wire at the typical corner, against the tree's 54 ps, and the kit update bans SLVT clock gates.
+
+The ``cfg_clk`` tree is shorter than the ``clk`` tree, so its root is delayed by buffers until the mean arrival
+of its registers is within one buffer of that of the ``clk`` registers. The delay buffers stand halfway between
+the port and the tree's root buffer, about 130 um north of the port. Insertion delay, skew and slew are
+measured over the sinks of both clocks together, the gated memory clock pins included. Hold on the memory pins
+is read at every corner, because a memory clock that arrives late makes the memories' 50 ps of input hold harder
+to meet and takes the same time from every path out of the memories, the histogram's forwarding loop among them.
 
 Some clock gates clock registers spread over most of the block (the frame copy's 593 registers span 210 um).
 Before the trees are built, the sinks of each gate are split by k-means into regions no wider than 60 um from
@@ -547,6 +583,11 @@ the estimate read 21.4 ps better than the extraction, still at +4.6 ps. Input po
 arrival is nearest the mean, and sign-off picks that register again on the routed tree. The flow therefore
 times the inputs' hold 10 ps earlier than their budget (``FLOW_PORT_HOLD_MARGIN``); sign-off times the budget
 itself.
+
+From release 1.2 the scan hop that missed 8 ps in r14 takes a lockup latch (see Test). The margin after global
+routing stays at 26 ps. In r14 the template banks' data pins read at least 16.1 ps better on the estimate than
+at sign-off, where they ended at +9.9 and +10.8 ps at the fast corner, so a margin under about 24 ps can leave
+them under 8 ps. A lower margin would save only about 0.3 mW of hold buffers.
 
 The final stage extracts the routed block in a session of its own, reads the constraints again on the
 extracted tree without the flow's early input hold, and repairs every endpoint under 2 ps of hold. The flow's
@@ -578,6 +619,49 @@ placed estimate of insertion was 36 ps later for the same tree (``runs/r05_clean
 section's budget. The clock trees are built for 300 ps
 of insertion and 60 ps of skew at the slow corner, against the specification's 350 and 80 ps, with every
 ``cfg_clk`` sink inside the range of the ``clk`` sinks.
+
+Power
+-----
+
+Power is sign-off's estimate at the typical corner with the activity of the bench workload. It counts each
+macro at the power that the specification assumes for IR drop, plus the pin energy of the kit's views. Release
+1.1 drew 76.3 mW a copy on the frozen level (r14) and 76.5 mW on the ECO level (r14e).
+
+.. list-table:: Power of release 1.1 at sign-off (r14, TT, bench workload)
+   :header-rows: 1
+
+   * - Group
+     - mW
+   * - Memories
+     - 45.9
+   * - Clock tree
+     - 14.8
+   * - Registers
+     - 9.2
+   * - Logic
+     - 6.4
+   * - Total
+     - 76.3
+
+Of the memories' 45.9 mW, 18.0 mW is the assumed macro power and the rest is pin energy, nearly all of it on
+the clock pins. Each of the ten memory clock pins takes 1.345 pJ on every rising and every
+falling edge whatever its enables, which is 2.69 mW a pin at 1 GHz and 26.9 mW for the ten. In a frame the
+shadow gain, scale and template banks and the histogram bank that is not filling are idle, and in the gap the
+active banks are idle. The bench's frames are small (96 x 40 and 128 x 32 pixels), so 19,968 of its 36,922
+cycles carry a pixel, while at 3840 x 2160 and 120 frames/s more than 99% of cycles do. The stage clock gates
+stay open through the whole workload, because it never stalls the output.
+
+Release 1.2 must draw at most 64 mW a copy on both levels at the same workload, with the function, the bench
+and its cases, the latency (36 cycles, spread 0), the ports, the pin order, the outline and the kit-update ECO
+unchanged. It gates every memory clock pin (see Memories and Clock trees). In a pixel cycle five of the ten
+pins are clocked (the active gain, scale and template banks and both ports of the filling histogram bank). In
+the gap only the histogram's read and clear and the writes of the next curve and scale clock a pin, and the
+loader's template writes add 256 edges a template. On the bench workload this estimate leaves under a third of
+release 1.1's clock-pin edges, about 19 mW less before the gates' own power. At 4K and 120 frames/s about half
+of the 26.9 mW remains.
+
+The release run's figures, r15 on the frozen level and r15e on the ECO level, with the memories split out as
+above, are given in its run record.
 
 Late kit update
 ---------------
@@ -661,13 +745,35 @@ the clock tree kept its 826 cells and 9,666 sinks.
      - 11, 0, 0
 
 Both levels passed sign-off and every own check. Setup at the slow corner meets the 10 ps target on both
-levels, and hold misses the 8 ps target at the fast corner at one scan hop (see Clock trees).
+levels, and hold misses the 8 ps target at the fast corner at one scan hop, which takes a lockup latch from
+release 1.2 (see Test).
 
 RTL freeze
 ----------
 
 The RTL is frozen at the commit that declares it in this section. A later RTL change needs a reason from a run
 report, a review or a failing test, and is recorded in ``runs/``.
+
+Release 1.2 changes the RTL for power. In r14's sign-off power the ten memory clock pins took 26.9 mW of the
+76.3 mW, every one clocked every cycle although half of the banks are idle in a frame and most of them in the
+gap, so each pin is now gated (see Memories). The bench, its cases and the equivalence of RTL and netlist hold
+the function.
+
+.. list-table:: RTL change of release 1.2
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/memory_clock_gate.sv``
+     - new, the ``ICGx5_ASAP7_75t_L`` memory clock gate
+   * - ``rtl/sram_256x32.sv``, ``rtl/sram_256x128.sv``
+     - a gate on ``clk`` opened by the chip enable, and a ``scan_en`` port
+   * - ``rtl/sram_128x64_2p.sv``
+     - a gate on each of ``rclk`` and ``wclk``, opened by the read and the write enable, and a ``scan_en`` port
+   * - ``rtl/hdr_to_sdr.sv``
+     - ``scan_en`` to every memory wrapper
+   * - ``design.json``
+     - ``rtl/memory_clock_gate.sv`` in the file list
 
 Verification plan
 -----------------
