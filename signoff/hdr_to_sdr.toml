@@ -55,3 +55,10 @@ reason = "the slave answers OKAY (00) or SLVERR (10) only, so the low bit of eac
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches on scan hops out of a clock gate's tree, transparent while the launch clock is low, so that such a hop holds for half a cycle whatever the skew between the two subtrees"
+
+# the bench's workload with the memory clock pins watched, since a gate held open shows only in power
+[[extra_bench]]
+top = "hdr_to_sdr_tb"
+files = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_256x32.sv", "tb/models/fakeregfile_128x64.sv", "tb/hdr_to_sdr_tb.sv", "tb/memory_clock_monitor.sv"]
+plusargs = ["+case=workload", "+case=stalls +stall=long"]
+timescale = "1ns/1ps"
