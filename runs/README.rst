@@ -219,3 +219,13 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      - no net touched or rerouted; sign-off drc passed
      - 11 cells LVT to SLVT, nothing added, resized or moved
      - ``r14e_eco.rst``
+   * - r15t
+     - bb0b001, flows from dc1db6a to 7b6d90e (working build, tree stage four times)
+     - tree, judged on the placement estimate (r15t1 to r15t4)
+     - +0.06 after the tree's repair (flow, SS)
+     -
+     - 18.0 on the estimate in r15t2 to r15t4 (7,201 hold buffers in r15t4); r15t1 stopped at -8.1 ps with 870
+     -
+     -
+     - 275 lockup latches; tree spread 40.3 ps as built (r15t4)
+     - ``r15t_tree_trials.rst``
