@@ -8,6 +8,7 @@ include flow/flow.mk
 include scripts/checks.mk
 -include scripts/kit.mk scripts/eco.mk scripts/handoff.mk
 -include scripts/clock_transition.mk
+-include scripts/power_windows.mk
 
 .PHONY: all test tables cases generated-check model-test bench function early signoff own-checks-eco layout-image ci clean
 

@@ -129,6 +129,37 @@ tree against 7,147.
      - 275
      - 7,201
 
-Not judged here: hold after global routing and at sign-off, the memory pins' hold at the fast corner on the
-extraction, and power, which need the routed block. Buffer inputs over 54 ps are reported, not limited: the
+Power on the tree database
+--------------------------
+
+``make power-windows`` ran the bench's workload on the netlist of r15t4's tree database, with its wiring
+estimated from placement and no routing or hold repair after global routing, and timed it at the typical corner
+as sign-off does, the specification's macro power added. On r14's final database the same script gave
+76.27 mW for the whole workload against sign-off's 76.29 mW, and read the clock tree 0.64 mW higher on the
+placement estimate than on the extraction.
+
+.. list-table:: Power of r15t4 on the placement estimate, mW
+   :header-rows: 1
+
+   * - Window
+     - r14 (extracted)
+     - r15t4 (estimate)
+   * - whole workload
+     - 76.27
+     - 57.6
+   * - active video
+     - 84.06
+     - 70.9
+   * - frame gap
+     - 69.99
+     - 44.8
+   * - 3840 x 2160 at 120 frames/s
+     - 83.99
+     - 70.8
+
+The memories' views fell from 27.94 to 8.84 mW, which is what counting each memory clock pin's enabled cycles
+in an RTL simulation of the workload predicted (7.80 mW for the ten pins against 26.90 mW).
+
+Not judged here: hold after global routing and at sign-off, and the memory pins' hold at the fast corner on the
+extraction, which need the routed block. Buffer inputs over 54 ps are reported, not limited: the
 target is on clock pins, and release 1.1's trunks read the same on its extraction.
