@@ -546,7 +546,7 @@ buffer of their own, hung on the net that drives that leaf's buffer. The gates s
 75 um from that net's driver, so the buffer stands halfway and drives the wire. Hung there, the buffer and the
 LVT gate bring the macro pin later than the leaf's registers, so while a memory pin arrives more than 12 ps
 after its leaf's registers on the placement estimate, the buffer moves one level up the tree and back to
-halfway. Every memory settles two levels higher, within about 10 ps of its leaf. The memory gates are LVT of
+halfway. Every memory settles three levels above its leaf, within about 11 ps of its registers. The memory gates are LVT of
 drive 5, because the ``ICGx1`` of ``clock_gate`` gives about 210 ps of slew at a macro clock pin (25 fF) and its
 wire at the typical corner, against the tree's 54 ps, and the kit update bans SLVT clock gates.
 

@@ -40,9 +40,15 @@ endef
 synth:
 	$(call flow_stage,synth,synth,$(flow_dont_use_synth))
 
-# outline from the synthesized netlist, and the committed pin order held to the netlist's ports
+# The outline was frozen with the RTL at 243.54 x 121.77 um. The columns and macros follow from it, and the
+# outline that the synthesized netlist would give is written beside it for information. In r15 the memory
+# clock gates' 19 um2 took the derived die one row taller and wider, and the pins and columns moved with it.
+FLOORPLAN_DIE = 243.54 121.77
+
+# outline and columns, and the committed pin order held to the netlist's ports
 floorplan: synth
-	$(PYTHON_EXE) flow/floorplan.py $(flow_results)/1_2_yosys.v --outline $(WORK_HOME)/floorplan.new --pins $(WORK_HOME)/pin_order.cfg
+	$(PYTHON_EXE) flow/floorplan.py $(flow_results)/1_2_yosys.v --die $(FLOORPLAN_DIE) --outline $(WORK_HOME)/floorplan.new \
+	  --pins $(WORK_HOME)/pin_order.cfg
 	@cmp -s $(WORK_HOME)/pin_order.cfg flow/pin_order.cfg || { echo "flow/pin_order.cfg differs from the ports: run make pin-order"; exit 1; }
 	@cmp -s $(WORK_HOME)/floorplan.new $(WORK_HOME)/floorplan.mk || mv $(WORK_HOME)/floorplan.new $(WORK_HOME)/floorplan.mk
 	$(call flow_stage,floorplan,floorplan,$(flow_dont_use_layout),1_synth.odb 1_synth.sdc)
@@ -92,7 +98,7 @@ flow_check_placed = FLOW_VARS=$(flow_vars) CHECK_ODB=$(flow_results)/3_place.odb
 flow-check: place
 	$(flow_orfs) DONT_USE_CELLS='$(flow_dont_use_layout)' vars
 	openroad -python -no_init -exit scripts/check_floorplan.py --odb $(flow_results)/3_place.odb \
-	  --floorplan $(flow_results)/2_floorplan.odb --config flow/config.mk --pins flow/pin_order.cfg
+	  --floorplan $(flow_results)/2_floorplan.odb --config flow/config.mk --pins flow/pin_order.cfg --die $(FLOORPLAN_DIE)
 	CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_UNCONSTRAINED=1 $(flow_check_placed)
 	CHECK_SDC=$(CURDIR)/constraints/shift.sdc CHECK_UNCONSTRAINED=0 $(flow_check_placed)
 

@@ -78,12 +78,14 @@ def check_utilization(block, label):
     return utilization
 
 
-def check_outline(block):
+def check_outline(block, frozen):
     die = box(block.getDieArea(), block)
     width, height = die[2] - die[0], die[3] - die[1]
     print(f"outline: {width:.3f} x {height:.3f} um")
     if abs(width - 2 * height) > 0.54:
         fail(f"outline {width:.3f} x {height:.3f} um is not twice as wide as tall")
+    if frozen and (abs(width - frozen[0]) > 0.001 or abs(height - frozen[1]) > 0.001):
+        fail(f"outline {width:.3f} x {height:.3f} um is not the frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
 
 
 def check_macros(block, pairs):
@@ -322,6 +324,7 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--pins", default="flow/pin_order.cfg")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="frozen die size in um")
     args = parser.parse_args()
 
     config = settings(args.config)
@@ -337,7 +340,7 @@ def main():
 
     _, block = load(args.odb, args.lef)
     check_utilization(block, "placed")
-    check_outline(block)
+    check_outline(block, args.die)
     check_macros(block, banks(block))
     check_pins(block, args.pins)
     check_scan(block, cfg_chains)

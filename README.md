@@ -150,7 +150,7 @@ another.
 | `make place` | synthesis, floorplan, scan insertion and placement |
 | `make final` | clock tree, routing, fill and GDS |
 | `make layout-image` | the routed picture, `doc/layout.png`, from the final DEF |
-| `make own-checks` | SLVT share, utilization, scan shift, four-state reset simulation |
+| `make own-checks` | SLVT share, utilization, scan shift through the lockup latches, four-state reset simulation, insertion, skew and clock-pin slew, every macro clock pin on a gate of its own |
 | `make signoff` | everything to GDS, sign-off and the own checks on the frozen level, then the ECO, its sign-off and its own checks (`SIGNOFF_FLAGS=--record` records both levels' figures) |
 | `make eco` | the kit-update ECO on the frozen database, into `build/hdr_to_sdr_eco` |
 | `make flow-status` | which flow stages would run, and which of their inputs changed |
@@ -158,6 +158,7 @@ another.
 | `make headroom` | the frozen database timed with the kit update's scaled extraction and layer RC |
 | `make clock-transition` | the ECO database timed with the SDC's clock driver and at both ends of the clock transition that the SoC may deliver |
 | `make handoff-compare` | each port timed on the block and through the level's Liberty view, with the difference per corner |
+| `make power-windows` | power at TT in active video, in the frame gap, over the bench workload and weighted to 3840 x 2160 at 120 frames/s, from the bench run on a routed netlist (`ODB=`) |
 
 Results go to `build/`, which is not part of the repository. Each flow stage keeps a stamp under
 `build/hdr_to_sdr/stamps` with the content of every file and setting that it reads (RTL, constraints, the
