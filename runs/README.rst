@@ -229,3 +229,23 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      -
      - 275 lockup latches; tree spread 40.3 ps as built (r15t4)
      - ``r15t_tree_trials.rst``
+   * - r15
+     - bb0b001, 7b6d90e (fresh clone, one ``make signoff``, release 1.2 candidate)
+     - GDS and sign-off (SIGNOFF FAIL on the die area goal alone: 244.08 x 122.04 um), then the ECO
+     - +19.4 (sign-off, SS); +19.4 in the flow's report
+     - 0
+     - +8.3 (sign-off, FF); 13,276 hold buffers in the final database, none on the routed block
+     - 0
+     - 0 router markers, routed once; sign-off drc passed
+     - cell area 11,380 um2; SLVT 1.19%; 57.2 mW
+     - ``r15_clean_signoff.rst``
+   * - r16p
+     - bb0b001, 07d7f97 (working build from r15's netlist)
+     - tree
+     -
+     -
+     - 18.0 on the estimate; 6,786 hold buffers after the tree
+     -
+     -
+     - die, pins and macros equal r14's; 316 lockup latches
+     - ``r15_clean_signoff.rst``

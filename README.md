@@ -15,66 +15,76 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.1. Both levels are **signed off** from one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
-with an empty build folder at e5f0161 (runs r14 and r14e): SIGNOFF PASS on the frozen level `hdr_to_sdr` and on
-the kit-update ECO level `hdr_to_sdr_eco`, and every own check passed on both databases. Their figures are
-recorded in [runs/signoff.csv](runs/signoff.csv) (committed at 40507d4), and `signoff run --release` then
-passed on each level at that commit (29 and 30 groups passed, the record group among them). The records are [runs/r14_clean_signoff.rst](runs/r14_clean_signoff.rst)
-and [runs/r14e_eco.rst](runs/r14e_eco.rst). Release 1.0's figures (r12 and r12e at 74f0a39) stay in
-[runs/r12_clean_signoff.rst](runs/r12_clean_signoff.rst) and [runs/r12e_eco.rst](runs/r12e_eco.rst). The RTL
-is frozen (see the specification's RTL freeze section).
+Release 1.1 is the signed-off release and its ECO level (r14e) is the database to integrate. Both of its levels
+passed sign-off from one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone at e5f0161 (runs r14 and
+r14e), with `signoff run --release` passed at 40507d4, and `git checkout e5f0161` followed by `make signoff`
+builds it again. Its records are [runs/r14_clean_signoff.rst](runs/r14_clean_signoff.rst) and
+[runs/r14e_eco.rst](runs/r14e_eco.rst), and the integration manual describes it.
 
-The ECO level is the database to integrate. On the updated kit the frozen database held no banned cell, and the
-ECO won the slow corner's setup back from +0.2 ps to +13.0 ps on its own extraction by swapping 11 combinational
-cells from LVT to their SLVT twins, which have the same footprint and pins. No net was touched or rerouted, and
-the wiring of all 84,793 nets is the frozen database's.
+Release 1.2 gates the clock of every memory pin to save power, and puts a lockup latch on every scan hop out of
+a clock gate's tree to close release 1.1's hold miss. It is **not signed off**. Its release run, one
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone at 7b6d90e (r15, r15e), passed every sign-off group but
+one on both levels and every own check, and met the power, hold and setup targets, but it failed sign-off's die
+area goal: the floorplan script derived the outline from the netlist, and the memory gates' 19 um2 took it to
+244.08 x 122.04 um, which moved the pins and the memory columns. The floorplan now keeps the frozen outline
+(07d7f97), and on the current commit placement gives release 1.1's die, pin shapes and macro origins exactly
+(run p16), but the release run has not been repeated. [runs/r15_clean_signoff.rst](runs/r15_clean_signoff.rst)
+and [runs/r15e_eco.rst](runs/r15e_eco.rst) are its records, and [runs/r15t_tree_trials.rst](runs/r15t_tree_trials.rst)
+records the tree trials that set the flow.
 
-| Target | Limit | Frozen level, r14 | ECO level, r14e |
-|---|---|---|---|
-| Core clock, setup (sign-off, func) | 1.0 ns; release 1.1: +10 ps at SS | +15.3 ps SS, +144.5 TT, +196.9 FF | +13.4 ps SS, +140.9 TT, +193.2 FF |
-| Shift mode, setup (sign-off) | 1.0 ns | +6,015.3 ps SS, +6,290.1 TT, +6,438.8 FF | +6,013.4 ps SS, +6,294.9 TT, +6,445.4 FF |
-| Hold (sign-off, func and shift) | 0; release 1.1: +8 ps | +23.9 ps SS, +17.2 TT, **+4.6 FF (missed)** | +27.0 ps SS, +19.6 TT, **+6.6 FF (missed)** |
-| Router markers, DRC | 0, no class beyond a stock block's | 0, sign-off drc passed | no net rerouted, sign-off drc passed |
-| LVS | clean | sign-off lvs passed | sign-off lvs passed |
-| Insertion delay, both clocks together | 350 ps | 288.6 ps slow, 230.8 typical, 204.8 fast (own script) | 291.9, 232.6, 206.4 ps (own script, scaled extraction) |
-| Skew, both clocks together, memories in | 80 ps | 65.5 ps slow, 55.0 typical, 53.7 fast | 65.9, 54.7, 53.5 ps |
-| Clock-pin slew over every sink, memories in | 60 ps at TT (54 ps the specification's own target) | 31.1 ps TT (42.3 slow, 28.3 fast) | 31.2 ps TT (42.3 slow, 29.5 fast) |
-| Static IR drop | 2% per rail | VDD 1.18%, VSS 1.32% | VDD 1.18%, VSS 1.32% |
-| SLVT share | at most 35% | 1.19% (1,001 of 84,321 cells) | 1.20% (1,012 of 84,321 cells) |
-| Banned cells of the kit update | none on the ECO level | 0 | 0 |
-| Power (sign-off's estimate, macros as the limits state) | | 76.3 mW | 76.5 mW |
-| Latency, fixed | at most 42 cycles | 36, spread 0 (bench workload) | same netlist |
-| Throughput inside a frame | 1 pixel a cycle | 0 input stall cycles | same netlist |
-| Idle cycles between frames | at most 16,384 | 2,375 | same netlist |
-| Starting utilization | 52% | 51.42% from the cells, placed | unchanged |
-| Size | estimate, about 50,000 cells planned, 72,600 after trial synthesis | 72,577 cells synthesized | unchanged |
-| Coverage | 90% lines and branches | 97.7% lines, 97.3% branches (signoff coverage) | |
-| Mutants | 85% and 70% | 29 of 30, 19 of 20 (signoff mutants) | |
-| Outline | twice as wide as tall, die at most 29,660 um2 | 243.54 x 121.77 um die (29,656 um2), core 241.38 x 119.61 um | kept (sign-off frozen group) |
+| Target | Limit | Release 1.1, r14 (frozen) | Release 1.2 candidate, r15 (frozen) | r15e (ECO) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS (and r14e) | **FAIL**, die area goal only | **FAIL**, die area goal only |
+| Outline | 243.54 x 121.77 um, die at most 29,660 um2 | 243.54 x 121.77 um | **244.08 x 122.04 um (29,788 um2)** | same as r15 |
+| Power (sign-off, TT, bench workload) | release 1.2: at most 64 mW | 76.3 mW | 57.2 mW | 57.4 mW |
+| Core clock, setup (sign-off, func) | 1.0 ns; +10 ps at SS | +15.3 ps SS | +19.4 ps SS, +148.0 TT, +199.8 FF | +12.3 ps SS, +142.4 TT, +198.2 FF |
+| Shift mode, setup (sign-off) | 10 ns | +6,015.3 ps SS | +4,740.2 ps SS (a latch hop has half the period) | +4,728.0 ps SS |
+| Hold (sign-off, func and shift) | 0; +8 ps at every corner | **+4.6 ps FF (missed)** | +35.9 ps SS, +24.8 TT, +8.3 FF | +35.7 ps SS, +25.2 TT, +10.8 FF |
+| Router markers, DRC, LVS | 0, no class beyond a stock block's, clean | passed | passed | no net rerouted; passed |
+| Insertion delay, both clocks together | 350 ps | 288.6 ps slow | 294.8 ps slow, 234.6 typical, 208.6 fast (own script) | 297.1, 236.2, 210.0 ps (own script, scaled extraction) |
+| Skew, both clocks together, memories in | 80 ps (the specification's own 60 ps) | 65.5 ps slow | 56.5 ps slow, 47.7 typical, 53.2 fast | 55.5, 46.8, 53.0 ps |
+| Clock-pin slew, every sink and clock gate | 54 ps at TT | 31.1 ps TT (sinks only) | 36.7 ps TT (54.0 slow, 31.9 fast) | 36.8 ps TT (54.1 slow, 32.6 fast) |
+| Static IR drop | 2% per rail | VDD 1.18%, VSS 1.32% | VDD 1.17%, VSS 1.26% | VDD 1.18%, VSS 1.27% |
+| SLVT share | at most 35% | 1.19% | 1.19% (1,010 of 84,805 cells) | 1.19%, no cell swapped |
+| Memory clock pins, each on an LVT gate of drive 5 or more of its own | release 1.2 | none | 10 of 10 (own query) | 10 of 10 |
+| Banned cells of the kit update | none on the ECO level | 0 | 0 | 0 of 189,073 instances |
+| Latency, fixed | at most 42 cycles | 36, spread 0 | 36, spread 0 | same netlist |
+| Idle cycles between frames | at most 16,384 | 2,375 | 2,375 | same netlist |
+| Coverage | 90% lines and branches | 97.7%, 97.3% | 97.7%, 97.3% | |
+| Mutants | 85% and 70% | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | |
 
-Every figure in the table comes from r14 or r14e at e5f0161, from sign-off unless an own script is named. The
-drop peaks at `u_hist_bank[0]`'s memory (VDD) and at its clock buffer (VSS). The insertion, skew and slew
-figures are the same in both modes. Hold buffers: 7,147 after the tree and 1,244 after global routing, none on
-the routed block and none in the ECO.
+Every figure comes from sign-off unless an own script is named, and the release 1.2 figures from r15 and r15e at
+7b6d90e. Hold buffers: 13,276 in r15 (967.8 um2) against 13,198 in r14 (962.1 um2), counted in the final
+databases. r14's flow messages gave 8,391, because the repair after global routing reported only its last pass.
 
 The project's own checks (`make own-checks`) cover what `signoff` does not measure: the SLVT share, utilization
-from the cells, insertion delay and skew over both clocks at every corner and mode, a scan shift through all 16
-chains, and a four-state Icarus simulation of both resets. `make own-checks-selftest` shows each of them failing
-on a bad input.
+from the cells, insertion delay, skew and clock-pin slew over both clocks at every corner and mode, a scan shift
+through all 16 chains with the lockup latches in, a four-state Icarus simulation of both resets, and a query
+that every memory clock pin has an LVT gate of drive 5 or more of its own. `make own-checks-selftest` shows
+each of them failing on a bad input.
 
 ## Open items and known weaknesses
 
-- Hold at the fast corner misses release 1.1's 8 ps target at one endpoint: +4.6 ps at sign-off on the frozen
-  level (+6.6 ps on the ECO level), from `u_pixel_pipe.u_grain_side_delay.stages[93]` to
-  `u_histogram.clear_addr[2]`, a scan hop with no cell between the two flops. Every other endpoint has 9.9 ps
-  or more (3 under 12 ps, against 22 in r12). The repair after global routing now holds 26 ps on its estimate
-  (1,244 hold buffers and 39 minutes there, against 294 and 2 minutes at 18 ps), but that estimate reads this
-  hop at 26 ps or more, 21.4 ps above the extraction, because the launch register sits behind a clock gate's
-  region tree and the capture register on the `clk_regs` tree, whose routed arrivals differ from the estimate.
-  On the extraction one hold buffer per endpoint mends it (r13: 5 buffers took all 12 endpoints under 10 ps to
-  10.0 ps or more), but any repair on the routed block routes every net again (66 to 75 minutes), so the final
-  stage repairs only under 2 ps. Flat timing at the top reads hold inside a block 4 to 6 ps worse than the
-  block alone, so the SoC must time the block flat until this is closed.
+- Release 1.2 is not signed off (see Status). The next step is one `make signoff SIGNOFF_FLAGS=--record` in
+  a fresh clone at the current commit, then `signoff run --release` on both levels at its record commit and
+  `make handoff`. Neither `--release` nor the hand-off views were run for release 1.2, and the integration
+  manual's figures stay release 1.1's apart from its power section, which gives r15's as the candidate's.
+- Release 1.1 misses its own 8 ps hold target at one scan hop (+4.6 ps on r14, +6.6 ps on r14e, from
+  `u_pixel_pipe.u_grain_side_delay.stages[93]` to `u_histogram.clear_addr[2]`), so the SoC must time release
+  1.1 flat. In release 1.2 that hop and every other hop out of a clock gate's tree have a lockup latch, and
+  r15's worst hold is +8.3 ps at the fast corner, on the template banks' data pins, 0.3 ps above the target.
+  Flat timing at the top reads hold inside a block 4 to 6 ps worse than the block alone, so the 8 ps leaves
+  no room there.
+- Power in active video is higher than over the bench workload, whose small frames leave the block idle for
+  almost half of its cycles. On r15t4's tree database (placement estimate) `make power-windows` gave 70.9 mW
+  in active video and 70.8 mW weighted to 3840 x 2160 at 120 frames/s, against 57.6 mW over the workload,
+  because five memory pins are clocked in every pixel cycle. The 64 mW target is the workload's.
+- The own clock script limits slew at every register, latch and memory clock pin and at every clock gate's
+  clock pin. The inputs of the tree's own buffers are reported, not limited: on r15 the worst is 71.0 ps at the
+  typical corner, at `clkbuf_leaf_3_clk_regs/A`, and release 1.1 read up to 92.5 ps there on its extraction,
+  at the `cfg_clk` root, before the delay buffers were moved halfway to it.
+- In shift mode a hop through a lockup latch has half the shift period, so shift setup at the slow corner fell
+  from +6,015.3 ps (r14) to +4,740.2 ps (r15).
 - A repair on the routed block, in the final stage or the ECO's second window, routes every net again from its
   guides. Routing only the touched nets missed in three attempts on r12's block (runs/r13_incremental_routing.rst).
   The hundreds of markers that r07e, r09 and r13a left in kept wiring were clock nets held to their double
@@ -83,9 +93,8 @@ on a bad input.
   a full M5 track with a kept net, after three attempts and 48 minutes. A fourth attempt, with a full global
   routing in the same session ahead of the incremental one, was stopped for memory before its first pass
   ended. The scripts keep the incremental mode behind `ROUTE_REPAIR_INCREMENTAL` and `ECO_ROUTE_INCREMENTAL`.
-- Skew at the slow corner is 65.5 ps (65.9 ps on the ECO level), inside the 80 ps cap and over the plan's
-  own 60 ps budget. One register, `u_pixel_pipe.u_color_matrix.rows[0].first_stage[75]`, arrives at 223.1 ps,
-  about 6 ps before the other sinks.
+- Skew at the slow corner is 65.5 ps on r14 (65.9 ps on r14e), over the plan's own 60 ps budget, and 56.5 ps
+  on r15.
 - The two hand-off items left open at 1.0 are explained in the integration manual: sign-off's budgets count
   from the mean over every register (241.1 ps slow on r12), the hand-off's table gave the port registers' mean,
   which is 4 to 5 ps earlier, and the port register count follows where the scan chains end (356 on r11, 352 on
@@ -104,14 +113,15 @@ on a bad input.
   functional period was not the cause. The causes were scan hops between leaves (chains are stitched before
   the tree exists) and the 25 ps margin, under which most hops inside a leaf fell. The chains are now ordered
   by leaf arrival after the tree and the margin is 18 ps, from the measured gap between the flow's estimate and
-  sign-off (runs/r08_closure.rst). r14 took 8,391 (7,147 after the tree and 1,244 after global routing at
-  26 ps). The memories' 50 ps of address and data hold keeps their buffers whatever the margin.
+  sign-off (runs/r08_closure.rst). r14's final database holds 13,198 (7,147 after the tree and 6,051 after
+  global routing at 26 ps, where the flow's message gave 1,244), and r15's 13,276. The memories' 50 ps of address and data hold keeps their buffers whatever the margin.
 - In r11 `cfg_clk` registers arrived up to 3.6 ps before the earliest `clk` register. In r12 and r14 every `cfg_clk`
   sink lies inside the `clk` range at every corner, as the specification aims, but nothing in the flow holds
   it there.
-- Two mutants survive and are equivalent at the ports: the histogram write clock inverted (every same-address
-  read is forwarded, or reads the unwritten half of the word), and the loader's beat count in discard mode,
-  which is set again on every entry into loading.
+- One mutant survives the bench and is equivalent at the ports: the loader's beat count in discard mode, which
+  is set again on every entry into loading. A memory gate held open (its test enable stuck at 1) changes only
+  power, so an extra bench, the workload with every memory clock pin watched for an edge while its enable is
+  low (`tb/memory_clock_monitor.sv`), catches it. Extra benches do not count at `--release`.
 - The peak code of a linear 0 is 19, so black pixels count in histogram bin 1.
 - Icarus cannot read the packed-array packages, so the four-state reset simulation runs on the RTL as Yosys
   elaborates it.
