@@ -239,6 +239,16 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      - 0 router markers, routed once; sign-off drc passed
      - cell area 11,380 um2; SLVT 1.19%; 57.2 mW
      - ``r15_clean_signoff.rst``
+   * - r15e
+     - bb0b001, 7b6d90e (ECO of r15 in the same make signoff, release 1.2 candidate)
+     - GDS and the ECO level's sign-off (SIGNOFF FAIL on the die area goal alone); every own check passed
+     - +12.3 (sign-off, SS); +12.3 on the updated kit's extraction, so no cell was swapped
+     - 0
+     - +10.8 (sign-off, FF)
+     -
+     - no net touched or rerouted; sign-off drc passed
+     - nothing added, resized, swapped or moved; 57.4 mW
+     - ``r15e_eco.rst``
    * - r16p
      - bb0b001, 07d7f97 (working build from r15's netlist)
      - tree
