@@ -660,8 +660,36 @@ loader's template writes add 256 edges a template. On the bench workload this es
 release 1.1's clock-pin edges, about 19 mW less before the gates' own power. At 4K and 120 frames/s about half
 of the 26.9 mW remains.
 
-The release run's figures, r15 on the frozen level and r15e on the ECO level, with the memories split out as
-above, are given in its run record.
+.. list-table:: Power at sign-off, TT, bench workload, mW
+   :header-rows: 1
+
+   * - Group
+     - r14
+     - r15
+     - r15e
+   * - Memories (of which the assumed macro power)
+     - 45.9 (18.0)
+     - 26.8 (18.0)
+     - 26.8 (18.0)
+   * - Clock tree
+     - 14.8
+     - 14.7
+     - 14.8
+   * - Registers
+     - 9.2
+     - 9.3
+     - 9.4
+   * - Logic
+     - 6.4
+     - 6.4
+     - 6.4
+   * - Total
+     - 76.3
+     - 57.2
+     - 57.4
+
+The memories' views draw 8.84 mW in r15 against 27.94 mW in r14. r15 and r15e are the release 1.2 candidate,
+which failed sign-off on its outline alone (see the run records), so these figures are not yet signed off.
 
 Late kit update
 ---------------
