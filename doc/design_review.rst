@@ -199,9 +199,10 @@ and the kit's files.
        +10.8 ps at FF in r14) falls to about -20 ps, and the paths out of the memories lose the same time. The
        plan also held that the gate's delay helps the 50 ps input hold, which has the sign wrong.
      - serious
-     - The gate takes the buffer's place, one level above a leaf, so its output arrives with the leaves at the
-       slow and the fast corner. The specification now states that a late memory clock makes the input hold
-       harder.
+     - The gate is not put behind a late buffer. Each memory's gates hang behind a buffer of their own that is
+       moved up the register tree until the macro pins arrive within 12 ps of their leaf's registers on the
+       estimate (three levels above the leaf in r15), so they arrive with the leaves at the slow and the fast
+       corner. The specification now states that a late memory clock makes the input hold harder.
      - own insertion and skew script with the gated pins among the sinks; sign-off hold at FF and setup at SS on
        the memory pins (r15, r15e)
    * - The hold margin after global routing is lowered from 26 ps. In r14 every endpoint stood at 26 ps or more
