@@ -7,7 +7,7 @@ by the output luma. Between frames a sequencer builds the next curve from a 256-
 recursive smoothing and scene-cut reset. Eight SRAM macros hold the gain curve, the grain scale, the grain
 template and the histogram. Parameters and status are on an AXI4-Lite port clocked at 500 MHz.
 
-![the routed block](doc/layout.png)
+![the routed block of release 1.1 (r14)](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -28,7 +28,7 @@ one on both levels and every own check, and met the power, hold and setup target
 area goal: the floorplan script derived the outline from the netlist, and the memory gates' 19 um2 took it to
 244.08 x 122.04 um, which moved the pins and the memory columns. The floorplan now keeps the frozen outline
 (07d7f97), and on the current commit placement gives release 1.1's die, pin shapes and macro origins exactly
-(run p16), but the release run has not been repeated. [runs/r15_clean_signoff.rst](runs/r15_clean_signoff.rst)
+(run r16p), but the release run has not been repeated. [runs/r15_clean_signoff.rst](runs/r15_clean_signoff.rst)
 and [runs/r15e_eco.rst](runs/r15e_eco.rst) are its records, and [runs/r15t_tree_trials.rst](runs/r15t_tree_trials.rst)
 records the tree trials that set the flow.
 
