@@ -217,6 +217,93 @@ give, so their share, the total and the IR drop below are estimates.
 
 Two copies draw 152.6 mW, about 218 mA at 0.70 V.
 
+Release 1.2 gates the clock of every memory pin, so a memory draws its views' clock-pin energy (1.345 pJ on each
+edge) only in the cycles that use it. Its candidate run (r15, ECO level r15e) failed sign-off on its outline
+alone and is not a database to integrate, but the figures below are its own and show what the SoC's budget
+can expect of release 1.2. The memories' share is again an estimate.
+
+.. list-table:: Sign-off power of one copy, release 1.1 (r14e) and the release 1.2 candidate (r15e), mW
+   :header-rows: 1
+
+   * - Part
+     - r14e
+     - r15e
+   * - total
+     - 76.5
+     - 57.4
+   * - clock tree
+     - 14.9
+     - 14.8
+   * - registers
+     - 9.2
+     - 9.4
+   * - logic
+     - 6.4
+     - 6.4
+   * - memories (estimate)
+     - 45.9
+     - 26.8
+   * - of the memories, the views (the rest is the specification's assumed 18.0 mW)
+     - 27.9
+     - 8.8
+   * - of the total, leakage
+     - 1.2
+     - 1.2
+
+In r14e the views' 27.9 mW was nearly all the ten memory clock pins (26.9 mW, 2.69 mW each, 35% of the block),
+and in r15e the ten gated pins draw 7.8 mW.
+
+The testbench's workload leaves the block idle for almost half of its cycles, because its frames are small
+(two of 96 x 40 and three of 128 x 32 pixels, 19,968 pixel cycles in 36,922), while at 3840 x 2160 and
+120 frames/s 8,294,400 of the 8,333,333 cycles of a frame period carry a pixel. ``make power-windows`` runs the
+workload on the final netlist and times two windows of it at TT with the extracted parasitics and the
+specification's macro power, as sign-off does. The active window is frame 5 of the workload after its first
+64 pixels, while every cycle takes a pixel (``s_pix_tvalid`` and ``s_pix_tready`` high, 4,032 cycles), and
+the gap window is the 2,375 cycles with ``s_pix_tready`` low between frames 4 and 5, in which the sequencer
+builds the next curve. The 4K figure weights them as 8,294,400 active and 38,933 gap cycles in a frame period.
+The gap window holds all the work between frames, so the rest of a longer gap, where the block only waits for
+pixels, is counted at the gap's power, which overstates it slightly.
+
+.. list-table:: Power of one copy by window, r15e (release 1.2 candidate, ``make power-windows``, TT), mW
+   :header-rows: 1
+
+   * - Window
+     - Clock tree
+     - Registers
+     - Logic
+     - Memories (estimate)
+     - Total
+   * - active video
+     - 14.8
+     - 11.1
+     - 12.6
+     - 32.5
+     - 70.9
+   * - frame gap
+     - 14.7
+     - 8.5
+     - 1.0
+     - 20.0
+     - 44.2
+   * - whole workload
+     - 14.8
+     - 9.3
+     - 6.4
+     - 26.8
+     - 57.4 (sign-off 57.4)
+   * - 3840 x 2160 at 120 frames/s
+     -
+     -
+     -
+     -
+     - 70.8
+
+The 4K figure, 70.8 mW a copy and 141.6 mW for two, is the one that the SoC's power budget needs. It is above the
+64 mW that release 1.2 meets at the workload, because in active video the active gain, scale and template
+banks and both ports of the filling histogram bank are clocked in every cycle. The script gave 70.6 mW on the
+frozen level (r15). For release 1.1 (r14) it gave 84.0 mW at 4K and 76.27 mW over the workload, against
+sign-off's 76.29 mW.
+
 IR drop
 ~~~~~~~
 
