@@ -87,8 +87,8 @@ each of them failing on a bad input.
   14.5 and 18.6 ps before the `clk` mean at the slow, typical and fast corners (1.4, 4.7 and 7.1 ps in r14),
   and at the fast corner some arrive up to 5.0 ps before the earliest `clk` sink (5.5 ps on r15e), outside the
   `clk` range that the specification aims for. The delay buffers now stand halfway to the `cfg_clk` root,
-  where each is faster than at the port, and the flow stops adding them once the slow corner's means are
-  within 12 ps. The paths between the clocks passed sign-off on both levels, but the window that they leave
+  where each is faster than at the port, and the flow stops adding them once the means are within 12 ps on
+  the placement estimate (2.0 ps in r15). The paths between the clocks passed sign-off on both levels, but the window that they leave
   for the SoC was not measured for r15, because its hand-off views were not written.
 - In shift mode a hop through a lockup latch has half the shift period, so shift setup at the slow corner fell
   from +6,015.3 ps (r14) to +4,740.2 ps (r15).
