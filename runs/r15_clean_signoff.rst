@@ -41,6 +41,27 @@ pass to 0, in 70 minutes (r14: 92). The final stage's extraction gave:
    eco slack, routed, fast: setup 201.3 ps hold 8.3 ps
    eco 04:32:16: worst hold slack 8.3 ps, no repair under the 2 ps margin
 
+Memory clock gates
+------------------
+
+The own query (``make memory-gates``) on r15's final database finds every macro clock pin driven by an
+``ICGx5_ASAP7_75t_L`` gate of its own, and each memory's gates on a buffer of their own:
+
+.. code-block:: text
+
+   pin                                      gate                                               master             gate clock net
+   u_gain_bank[0].u_sram.u_macro/clk      u_gain_bank[0].u_sram.u_clock_gate.u_icg         ICGx5_ASAP7_75t_L  memory_clock_04874
+   u_gain_bank[1].u_sram.u_macro/clk      u_gain_bank[1].u_sram.u_clock_gate.u_icg         ICGx5_ASAP7_75t_L  memory_clock_14875
+   u_hist_bank[0].u_sram.u_macro/rclk     u_hist_bank[0].u_sram.u_read_clock_gate.u_icg    ICGx5_ASAP7_75t_L  memory_clock_24876
+   u_hist_bank[0].u_sram.u_macro/wclk     u_hist_bank[0].u_sram.u_write_clock_gate.u_icg   ICGx5_ASAP7_75t_L  memory_clock_24876
+   u_hist_bank[1].u_sram.u_macro/rclk     u_hist_bank[1].u_sram.u_read_clock_gate.u_icg    ICGx5_ASAP7_75t_L  memory_clock_34877
+   u_hist_bank[1].u_sram.u_macro/wclk     u_hist_bank[1].u_sram.u_write_clock_gate.u_icg   ICGx5_ASAP7_75t_L  memory_clock_34877
+   u_scale_bank[0].u_sram.u_macro/clk     u_scale_bank[0].u_sram.u_clock_gate.u_icg        ICGx5_ASAP7_75t_L  memory_clock_44878
+   u_scale_bank[1].u_sram.u_macro/clk     u_scale_bank[1].u_sram.u_clock_gate.u_icg        ICGx5_ASAP7_75t_L  memory_clock_54879
+   u_template_bank[0].u_sram.u_macro/clk  u_template_bank[0].u_sram.u_clock_gate.u_icg     ICGx5_ASAP7_75t_L  memory_clock_64880
+   u_template_bank[1].u_sram.u_macro/clk  u_template_bank[1].u_sram.u_clock_gate.u_icg     ICGx5_ASAP7_75t_L  memory_clock_74881
+   memory clock gates: PASS, 10 clock pins of 8 macros, each on a gate of its own
+
 Hold
 ----
 
