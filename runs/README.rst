@@ -251,11 +251,11 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      - ``r15e_eco.rst``
    * - r16p
      - bb0b001, 07d7f97 (working build from r15's netlist)
-     - tree
+     - global routing, stopped before detailed routing
+     - +0.09 after global routing's repair (flow, SS)
      -
-     -
-     - 18.0 on the estimate; 6,786 hold buffers after the tree
-     -
+     - 26.0 on the estimate; 6,786 hold buffers after the tree and 6,358 after global routing
+     - 0
      -
      - die, pins and macros equal r14's; 316 lockup latches
      - ``r15_clean_signoff.rst``

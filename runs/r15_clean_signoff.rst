@@ -214,4 +214,8 @@ slew at the typical corner, over the 54 ps target (``u_pixel_pipe.u_grain_side_d
 on a region tree of the grain delay line). On r15 the same script read 44.7 ps on the estimate and 36.7 ps on
 the extraction, so the routed block is expected to meet the target, but that has not been run.
 
-Not run: a full release run on the frozen outline, ``--release`` and the hand-off.
+Global routing followed, and was stopped before detailed routing. It ended with no overflow on any layer, and
+the repair after it held hold to 26.0 ps on its estimate with 6,358 buffers in 39 minutes (r15: 6,075 in 36).
+
+Not run: detailed routing and sign-off on the frozen outline (a full release run), ``--release`` and the
+hand-off.
