@@ -68,7 +68,7 @@ each of them failing on a bad input.
 - Release 1.2 is not signed off (see Status). The next step is one `make signoff SIGNOFF_FLAGS=--record` in
   a fresh clone at the current commit, then `signoff run --release` on both levels at its record commit and
   `make handoff`. Neither `--release` nor the hand-off views were run for release 1.2, and the integration
-  manual's figures stay release 1.1's apart from its power section, which gives r15's as the candidate's.
+  manual's figures stay release 1.1's apart from its power section, which gives r15e's as the candidate's.
 - Release 1.1 misses its own 8 ps hold target at one scan hop (+4.6 ps on r14, +6.6 ps on r14e, from
   `u_pixel_pipe.u_grain_side_delay.stages[93]` to `u_histogram.clear_addr[2]`), so the SoC must time release
   1.1 flat. In release 1.2 that hop and every other hop out of a clock gate's tree have a lockup latch, and
@@ -76,13 +76,18 @@ each of them failing on a bad input.
   Flat timing at the top reads hold inside a block 4 to 6 ps worse than the block alone, so the 8 ps leaves
   no room there.
 - Power in active video is higher than over the bench workload, whose small frames leave the block idle for
-  almost half of its cycles. On r15t4's tree database (placement estimate) `make power-windows` gave 70.9 mW
-  in active video and 70.8 mW weighted to 3840 x 2160 at 120 frames/s, against 57.6 mW over the workload,
-  because five memory pins are clocked in every pixel cycle. The 64 mW target is the workload's.
+  almost half of its cycles. On r15e `make power-windows` gave 70.9 mW in active video and 70.8 mW a copy
+  weighted to 3840 x 2160 at 120 frames/s, against 57.4 mW over the workload, because five memory pins are
+  clocked in every pixel cycle. The 64 mW target is the workload's, and the integration manual gives the 4K
+  figure for the SoC's budget.
 - The own clock script limits slew at every register, latch and memory clock pin and at every clock gate's
   clock pin. The inputs of the tree's own buffers are reported, not limited: on r15 the worst is 71.0 ps at the
   typical corner, at `clkbuf_leaf_3_clk_regs/A`, and release 1.1 read up to 92.5 ps there on its extraction,
   at the `cfg_clk` root, before the delay buffers were moved halfway to it.
+- On the frozen outline (r16p) one register clock pin, on a region tree of the grain delay line, read 57.0 ps of
+  slew at the typical corner on the placement estimate, over the 54 ps target. r15 read 44.7 ps on its estimate
+  and 36.7 ps on its extraction, so the routed block is expected to meet it, but no routed block on the frozen
+  outline exists yet.
 - In r15 the `cfg_clk` registers arrive earlier against the `clk` registers than in r14: their mean is 9.3,
   14.5 and 18.6 ps before the `clk` mean at the slow, typical and fast corners (1.4, 4.7 and 7.1 ps in r14),
   and at the fast corner some arrive up to 5.0 ps before the earliest `clk` sink (5.5 ps on r15e), outside the
