@@ -640,7 +640,7 @@ group below. The SoC drives each from a register on the same clock.
        output of the core low
    * - ``cfg_rst_n``
      - 16 ``cfg_clk`` cycles
-     - the first AXI4-Lite transfer is taken three ``cfg_clk`` cycles later
+     - the first AXI4-Lite transfer is taken at the edge that the interface manual gives (section Resets)
 
 Either reset may be asserted alone at any time, and the other domain keeps working. Neither depends on the
 other, so they may be released in either order. Initialization takes its parameters from the committed set when

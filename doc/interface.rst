@@ -172,7 +172,9 @@ frame copy in the core. Reads of a P register return the live value.
      - ``STATUS``
      - RO
      - [0] ``COMMIT_PENDING``; [1] ``INIT_BUSY``, high while ``rst_n`` holds the core and until initialization
-       ends; [2] ``GRAIN_ACTIVE``; [3] ``FRAME_OPEN``
+       ends; [2] ``GRAIN_ACTIVE``; [3] ``FRAME_OPEN``, set at the edge at which a frame's first pixel enters, or
+       one edge before a start-of-frame pixel held through a gap enters, and cleared at the edge at which the
+       frame's last pixel enters or a start of frame closes the frame, so a one-pixel frame never shows it
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
@@ -246,11 +248,11 @@ frame copy in the core. Reads of a P register return the live value.
    * - 0x120
      - ``PERCENTILES``
      - RO
-     - [15:0] ``S_MID``; [31:16] ``S_HI``, smoothed, u8.8
+     - [15:0] ``S_MID``; [31:16] ``S_HI``, smoothed, u8.8; both halves change at one edge
    * - 0x124
      - ``PIXEL_TOTAL``
      - RO
-     - pixels counted in the last histogram bank read
+     - pixels counted in the last histogram bank read; 0 after ``rst_n``
 
 The counters are 32 bits, wrap, and are cleared by ``rst_n``. Writes to RO registers are ignored with an OKAY
 response. An address that is not listed or not a multiple of four gives SLVERR, and a read of it returns 0.
@@ -259,10 +261,11 @@ Write and read transfers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slave takes the write address and the write data on their own handshakes, in either order or together, and
-holds each one. The write takes effect at the edge of the later handshake, and ``cfg_bvalid`` rises in the next
-cycle. No new write is taken while a response waits. A read samples its register at the edge of the
-``cfg_arvalid`` handshake, and ``cfg_rvalid`` rises in the next cycle. One read and one write may be in progress
-at once.
+holds each one. The write takes effect at the edge of the later handshake, and ``cfg_bvalid`` is high from that
+edge, so the response can be taken at the next ``cfg_clk`` edge. No new write is taken while a response waits or
+at the edge that takes it. A read samples its register at the edge of the ``cfg_arvalid`` handshake, and
+``cfg_rvalid`` is high from that edge, so the read data can be taken at the next ``cfg_clk`` edge. No new read is
+taken while read data waits or at the edge that takes it. One read and one write may be in progress at once.
 
 Outcomes where requests meet
 ----------------------------
@@ -317,5 +320,6 @@ Resets
 
 Every ready and valid output of a domain is low from the first edge that samples its reset low at the port until
 the reset and, for ``rst_n``, initialization have ended. No port accepts a transfer while the logic behind it is
-in reset. The first AXI4-Lite transfer after ``cfg_rst_n`` is taken three ``cfg_clk`` cycles after the reset
-ends, and the first pixel and template beat after initialization ends.
+in reset. After ``cfg_rst_n``, a waiting AXI4-Lite transfer is taken at the third ``cfg_clk`` edge after the
+first edge that samples ``cfg_rst_n`` high. The first pixel and template beat are taken after initialization
+ends.

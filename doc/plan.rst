@@ -155,10 +155,14 @@ segments per octave and ``p = log2(P)``.
 An octave-spaced evaluator with an input of ``N`` bits takes ``o``, the position of the leading one of ``x``
 (``o = 0`` when ``x`` is 0 or 1), and the ``N - 1`` bits below it, ``m = (x << (N - 1 - o)) mod 2**(N - 1)``.
 The index is ``o P + (m >> (N - 1 - p))`` and the fraction is ``t = (m >> (N - 1 - p - F)) mod 2**F``. An input
-of 0 therefore reads as 1, which changes no output code.
+of 0 therefore reads as 1. That changes no BT.709 code, but the peak code of a linear 0 is 0 and that of a
+linear 1 is 19. At ``SEGMENTS`` 32 and 64, where PQ code 0 decodes to a linear 0, black pixels therefore count
+in histogram bin 1. At ``SEGMENTS`` 16, code 0 decodes to a linear 3, whose peak code is 36, so they count in
+bin 2.
 
-The coefficient generator (``model/coefficients.py``) fits each segment by least squares to the exact transfer
-function in ``u = t / 2**F`` and rounds ``a0``, ``a1`` and ``a2`` to ``c0``, ``c1`` and ``c2``. It writes one
+The coefficient generator (``model/coefficients.py``) fits each segment by least squares, with equal weight at
+the ``2**F`` points ``t = 0`` to ``2**F - 1``, to the exact transfer function in ``u = t / 2**F``, and rounds
+``a0``, ``a1`` and ``a2`` to the nearest integer, ties to even, as ``c0``, ``c1`` and ``c2``. It writes one
 package for each ``SEGMENTS`` value into ``rtl/coefficients/`` and the same tables for the model. It also writes
 the constant tables of the sequencer. The functions are
 
@@ -256,11 +260,15 @@ against 16,384 allowed between frames.
    * - swap the gain and scale banks, and the template banks when the shadow template is complete
      - 2
 
+The steps end at the swap edge. ``s_pix_tready`` is high from the edge after it, so the next frame's first
+pixel can be taken at the second edge after the swap edge.
+
 Pixels offered while no frame is open are taken and dropped, and counted in ``DROPPED_PIXELS``. A pixel with
 ``s_pix_tuser`` while a frame is open closes that frame after its previous pixel (``EARLY_SOF``). The unfinished
 line counts no line error, and the previous pixel carries ``m_pix_tlast`` only if it ended its line. The pixel is
 held in a one-entry register at the input until the steps end, and then enters as the first pixel of the new
-frame. ``s_pix_tready`` rises one cycle later. The block never waits on a malformed frame.
+frame at the second edge after the swap edge. ``s_pix_tready`` is high from that edge, so the next pixel can be
+taken at the third. The block never waits on a malformed frame.
 
 Percentiles
 ~~~~~~~~~~~
@@ -327,8 +335,9 @@ Template loading
 beat 255. The first beat of a template clears the shadow bank's complete flag, so a new template always
 replaces the shadow's contents, and beat 255 with ``s_grain_tlast`` sets it. A ``s_grain_tlast`` on any other
 beat, or beat 255 without it, counts one ``TEMPLATE_ERRORS`` and discards the template up to its
-``s_grain_tlast``. At the swap a complete shadow template becomes active, and a template that has started but
-not completed before the swap edge is late. It counts one ``TEMPLATE_LATE`` and is discarded up to its
+``s_grain_tlast``. At the swap a complete shadow template becomes active, and the new shadow counts as
+incomplete until a template completes in it. A template that has started but not completed before the swap edge
+is late. It counts one ``TEMPLATE_LATE`` and is discarded up to its
 ``s_grain_tlast``. A template that is already being discarded at a swap is not counted again. The beat that a
 late template delivers at the swap edge is discarded with it, so a misplaced ``s_grain_tlast`` there counts no
 ``TEMPLATE_ERRORS``. A template whose first beat is taken at the swap edge or later loads for the following

@@ -134,7 +134,7 @@ each of them failing on a bad input.
   is set again on every entry into loading. A memory gate held open (its test enable stuck at 1) changes only
   power, so an extra bench, the workload with every memory clock pin watched for an edge while its enable is
   low (`tb/memory_clock_monitor.sv`), catches it. Extra benches do not count at `--release`.
-- The peak code of a linear 0 is 19, so black pixels count in histogram bin 1.
+- At the delivered `SEGMENTS` 64, black pixels count in histogram bin 1 (specification, section Evaluators).
 - Icarus cannot read the packed-array packages, so the four-state reset simulation runs on the RTL as Yosys
   elaborates it.
 - The flow's stage stamps follow the files and settings that each stage reads, but not the tool versions
