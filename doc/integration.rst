@@ -158,9 +158,8 @@ coordinates. A bus runs from bit 0 at the first position to its highest bit at t
      - 182.652
      - 226.908
 
-The two clocks enter 1.2 um apart at the middle of the south edge, in the channel between the histogram and
-gain memories. ``cfg_irq`` and ``s_grain_tready`` stand on neighbouring tracks, 0.048 um apart, where the two
-north sections meet.
+The two clocks enter 1.2 um apart on the south edge, in the channel between the two gain banks. ``cfg_irq``
+and ``s_grain_tready`` stand on neighbouring tracks, 0.048 um apart, where the two north sections meet.
 
 Supplies
 --------

@@ -504,10 +504,10 @@ the columns from the macro footprints and the outline, each pair taking two macr
      - 10
 
 Pixels enter on the west edge and leave on the east. The template stream and AXI4-Lite are on the north edge
-above their units, and both clocks enter side by side at the middle of the south edge. The pin order is
-``flow/pin_order.cfg``. The outline, the pins and the macro placement are frozen with the RTL. Release 1.2 keeps
-the macro placement, and each memory clock gate is placed 2 um outside its macro's pin edge, beside the pin
-that it drives.
+above their units, and both clocks enter side by side on the south edge, between the two gain banks. The pin
+order is ``flow/pin_order.cfg``. The outline, the pins and the macro placement are frozen with the RTL. Release
+1.2 keeps the macro placement, and each memory clock gate is placed 2 um outside its macro's pin edge, beside
+the pin that it drives.
 
 The supply grid is one grid from the rails to M9, so that every via stack meets only straps of its own net.
 Signals use M1 to M7.
