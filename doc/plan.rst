@@ -155,10 +155,10 @@ segments per octave and ``p = log2(P)``.
 An octave-spaced evaluator with an input of ``N`` bits takes ``o``, the position of the leading one of ``x``
 (``o = 0`` when ``x`` is 0 or 1), and the ``N - 1`` bits below it, ``m = (x << (N - 1 - o)) mod 2**(N - 1)``.
 The index is ``o P + (m >> (N - 1 - p))`` and the fraction is ``t = (m >> (N - 1 - p - F)) mod 2**F``. An input
-of 0 therefore reads as 1. That changes no BT.709 code, but the peak code of a linear 0 is 0 and that of a
-linear 1 is 19. At ``SEGMENTS`` 32 and 64, where PQ code 0 decodes to a linear 0, black pixels therefore count
-in histogram bin 1. At ``SEGMENTS`` 16, code 0 decodes to a linear 3, whose peak code is 36, so they count in
-bin 2.
+of 0 therefore reads as 1. That changes no BT.709 code, but the peak encoder gives a linear 0 the code 19 of a
+linear 1, where the exact code is 0. At ``SEGMENTS`` 32 and 64, where PQ code 0 decodes to a linear 0, black
+pixels therefore count in histogram bin 1. At ``SEGMENTS`` 16, code 0 decodes to a linear 3, whose peak code is
+36, so they count in bin 2.
 
 The coefficient generator (``model/coefficients.py``) fits each segment by least squares, with equal weight at
 the ``2**F`` points ``t = 0`` to ``2**F - 1``, to the exact transfer function in ``u = t / 2**F``, and rounds
