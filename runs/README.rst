@@ -259,3 +259,13 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      -
      - die, pins and macros equal r14's; 316 lockup latches
      - ``r15_clean_signoff.rst``
+   * - r16
+     - bb0b001, 3cceeae (fresh clone, one ``make signoff``, release 1.2 candidate on the frozen outline)
+     - GDS and sign-off (SIGNOFF FAIL on one setup endpoint at SS), stopped before the ECO
+     - -2.3 (sign-off, SS); -2.3 in the flow's report
+     - -2.3
+     - +3.6 (sign-off, FF), at the template banks' data pins; 6,786 and 6,358 hold buffers as in r16p
+     - 0
+     - 0 router markers, routed once; sign-off drc passed
+     - cell area 11,397.9 um2; SLVT 1.26%; 57.8 mW
+     - ``r16_clean_signoff.rst``

@@ -27,10 +27,14 @@ a clock gate's tree to close release 1.1's hold miss. It is **not signed off**. 
 one on both levels and every own check, and met the power, hold and setup targets, but it failed sign-off's die
 area goal: the floorplan script derived the outline from the netlist, and the memory gates' 19 um2 took it to
 244.08 x 122.04 um, which moved the pins and the memory columns. The floorplan now keeps the frozen outline
-(07d7f97), and on the current commit placement gives release 1.1's die, pin shapes and macro origins exactly
-(run r16p), but the release run has not been repeated. [runs/r15_clean_signoff.rst](runs/r15_clean_signoff.rst)
-and [runs/r15e_eco.rst](runs/r15e_eco.rst) are its records, and [runs/r15t_tree_trials.rst](runs/r15t_tree_trials.rst)
-records the tree trials that set the flow.
+(07d7f97). The release run on the frozen outline, one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone at
+3cceeae (r16), kept release 1.1's outline and passed the die area goal, and its placement repeated r16p, whose
+pins and macro placement equal release 1.1's. Its frozen level failed sign-off on one setup endpoint, which
+misses by 2.3 ps at the slow corner, and hold at the fast corner is +3.6 ps against the 8 ps target. The run
+was stopped before the ECO level.
+[runs/r15_clean_signoff.rst](runs/r15_clean_signoff.rst), [runs/r15e_eco.rst](runs/r15e_eco.rst) and
+[runs/r16_clean_signoff.rst](runs/r16_clean_signoff.rst) are its records, and
+[runs/r15t_tree_trials.rst](runs/r15t_tree_trials.rst) records the tree trials that set the flow.
 
 | Target | Limit | Release 1.1, r14 (frozen) | Release 1.2 candidate, r15 (frozen) | r15e (ECO) |
 |---|---|---|---|---|
@@ -65,15 +69,18 @@ each of them failing on a bad input.
 
 ## Open items and known weaknesses
 
-- Release 1.2 is not signed off (see Status). The next step is one `make signoff SIGNOFF_FLAGS=--record` in
-  a fresh clone at the current commit, then `signoff run --release` on both levels at its record commit and
-  `make handoff`. Neither `--release` nor the hand-off views were run for release 1.2, and the integration
-  manual's figures stay release 1.1's apart from its power section, which gives r15e's as the candidate's.
+- Release 1.2 is not signed off (see Status). On the frozen outline (r16) the frozen level misses setup by
+  2.3 ps at the slow corner, on one path from the curve engine's `point[0]` register, whose 166 loads hang on
+  two placement buffers, through a carry chain to `scale_step[15]`. The frozen level's final stage repairs
+  only hold, slew and capacitance on the routed block, so nothing there wins setup back. Neither `--release`
+  nor the hand-off views were run for release 1.2, and the integration manual's figures stay release 1.1's
+  apart from its power section, which gives r15e's as the candidate's.
 - Release 1.1 misses its own 8 ps hold target at one scan hop (+4.6 ps on r14, +6.6 ps on r14e, from
   `u_pixel_pipe.u_grain_side_delay.stages[93]` to `u_histogram.clear_addr[2]`), so the SoC must time release
   1.1 flat. In release 1.2 that hop and every other hop out of a clock gate's tree have a lockup latch, and
   r15's worst hold is +8.3 ps at the fast corner, on the template banks' data pins, 0.3 ps above the target.
-  Flat timing at the top reads hold inside a block 4 to 6 ps worse than the block alone, so the 8 ps leaves
+  On the frozen outline (r16) the same pins read +3.6 ps, under the target, and the final stage repairs hold
+  only below 2 ps. Flat timing at the top reads hold inside a block 4 to 6 ps worse than the block alone, so the 8 ps leaves
   no room there.
 - Power in active video is higher than over the bench workload, whose small frames leave the block idle for
   almost half of its cycles. On r15e `make power-windows` gave 70.9 mW in active video and 70.8 mW a copy
@@ -84,10 +91,10 @@ each of them failing on a bad input.
   clock pin. The inputs of the tree's own buffers are reported, not limited: on r15 the worst is 71.0 ps at the
   typical corner, at `clkbuf_leaf_3_clk_regs/A`, and release 1.1 read up to 92.5 ps there on its extraction,
   at the `cfg_clk` root, before the delay buffers were moved halfway to it.
-- On the frozen outline (r16p) one register clock pin, on a region tree of the grain delay line, read 57.0 ps of
-  slew at the typical corner on the placement estimate, over the 54 ps target. r15 read 44.7 ps on its estimate
-  and 36.7 ps on its extraction, so the routed block is expected to meet it, but no routed block on the frozen
-  outline exists yet.
+- On the frozen outline the clock tree has less margin than on r15. r16's extraction reads 51.1 ps of clock-pin
+  slew at the typical corner, at a register of the grain delay line (r15: 36.7 ps, limit 54 ps), and 68.1 ps
+  of skew at the slow corner (r15: 56.5 ps, limit 80 ps, the plan's own 60 ps). r16p's placement estimate had
+  read 57.0 ps of slew there.
 - In r15 the `cfg_clk` registers arrive earlier against the `clk` registers than in r14: their mean is 9.3,
   14.5 and 18.6 ps before the `clk` mean at the slow, typical and fast corners (1.4, 4.7 and 7.1 ps in r14),
   and at the fast corner some arrive up to 5.0 ps before the earliest `clk` sink (5.5 ps on r15e), outside the
