@@ -131,12 +131,13 @@ Ports
 Pixel streams
 -------------
 
-``s_pix_tready`` is high while a frame is open or the block waits for a start of frame, and the pipe enable is
-high. It is low during reset, initialization and the frame gap. Inside a frame it is low only when the output
-has stalled, so with ``m_pix_tready`` high the block takes one pixel every cycle. The latency from an input
-handshake to the same pixel's output beat is 36 cycles when ``m_pix_tready`` has been high. Output beats keep
-the input order, and every pixel that enters a frame leaves. ``m_pix_tvalid`` may rise while ``m_pix_tready`` is
-low, and the block keeps ``m_pix_tdata`` stable until the beat is taken.
+``s_pix_tready`` is high while the pipe enable is high and the block waits for a start of frame or has a frame
+open with no pixel held. It is low during reset, initialization and the frame gap, and until a start-of-frame
+pixel held through the gap has entered. Inside a frame it is otherwise low only when the output has stalled, so
+with ``m_pix_tready`` high the block takes one pixel every cycle. The latency from an input handshake to the same
+pixel's output beat is 36 cycles when ``m_pix_tready`` has been high. Output beats keep the input order, and every
+pixel that enters a frame leaves. ``m_pix_tvalid`` may rise while ``m_pix_tready`` is low, and the block keeps
+``m_pix_tdata`` stable until the beat is taken.
 
 Template stream
 ---------------
@@ -173,8 +174,9 @@ frame copy in the core. Reads of a P register return the live value.
      - RO
      - [0] ``COMMIT_PENDING``; [1] ``INIT_BUSY``, high while ``rst_n`` holds the core and until initialization
        ends; [2] ``GRAIN_ACTIVE``; [3] ``FRAME_OPEN``, set at the edge at which a frame's first pixel enters, or
-       one edge before a start-of-frame pixel held through a gap enters, and cleared at the edge at which the
-       frame's last pixel enters or a start of frame closes the frame, so a one-pixel frame never shows it
+       at the edge after the swap edge when a start-of-frame pixel is held through the gap, and cleared at the
+       edge at which the frame's last pixel enters or a start of frame closes the frame, so a one-pixel frame
+       shows it only if its pixel was held
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C

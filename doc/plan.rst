@@ -260,15 +260,16 @@ against 16,384 allowed between frames.
    * - swap the gain and scale banks, and the template banks when the shadow template is complete
      - 2
 
-The steps end at the swap edge. ``s_pix_tready`` is high from the edge after it, so the next frame's first
-pixel can be taken at the second edge after the swap edge.
+The steps end at the swap edge. With the pipe running and no start-of-frame pixel held, ``s_pix_tready`` is high
+from the edge after it, so the next frame's first pixel can be taken at the second edge after the swap edge.
 
 Pixels offered while no frame is open are taken and dropped, and counted in ``DROPPED_PIXELS``. A pixel with
 ``s_pix_tuser`` while a frame is open closes that frame after its previous pixel (``EARLY_SOF``). The unfinished
 line counts no line error, and the previous pixel carries ``m_pix_tlast`` only if it ended its line. The pixel is
-held in a one-entry register at the input until the steps end, and then enters as the first pixel of the new
-frame at the second edge after the swap edge. ``s_pix_tready`` is high from that edge, so the next pixel can be
-taken at the third. The block never waits on a malformed frame.
+held in a one-entry register at the input until the steps end, and then enters as the first pixel of the new frame
+at the second edge after the swap edge, or later while the pipe is stopped. ``s_pix_tready`` is high from the edge
+at which it enters, so the next pixel can be taken at the edge after that. The block never waits on a malformed
+frame.
 
 Percentiles
 ~~~~~~~~~~~
