@@ -819,3 +819,13 @@ Verification plan
 The bit-exact Python model (``model/``) implements this document and writes the stimulus and the expected
 output of each bench run into ``tests/cases/``. The self-checking bench (``tb/``) compares every output beat and
 register read with the model.
+
+The bench of ``design.json`` has its twelve runs. An extra bench in the sign-off configuration runs the same
+bench again with two monitors bound in: ``tb/memory_clock_monitor.sv`` fails a run on a memory clock edge while
+the pin's enable is low, and ``tb/scan_out_monitor.sv`` on a cycle in which ``scan_out`` is not low, as the RTL
+drives it before scan insertion. It runs the workload, ``stalls`` with ``+stall=long``, and ``counter_reset``, a
+case that ``model/make_cases.py`` writes beside the bench's cases. That case takes every counter from
+``FRAME_COUNT`` to ``SCENE_CUTS`` away from 0 and reads them, pulses ``rst_n`` with the block idle, reads them at 0
+once initialization has ended, and reads them again after one more frame. The case table in ``tests/cases/``
+belongs to the bench and lists only its own runs. Extra benches count for coverage and mutants, but not at a
+release.

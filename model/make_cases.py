@@ -7,7 +7,7 @@ from pathlib import Path
 if __package__ in (None, ''):
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model.hdr_model import ADDRESS, Block, Params, params_to_words
+from model.hdr_model import ADDRESS, COUNTERS, Block, Params, params_to_words
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / 'tests' / 'cases'
@@ -782,6 +782,64 @@ def build_reset_both(case):
     case.end()
 
 
+def build_counter_reset(case):
+    width, height = 64, 16
+    params = base_params(width, height)
+    preamble(case, params)
+
+    # DROPPED_PIXELS and LINE_ERRORS: pixels before a start of frame, then a frame with a short and a long line
+    case.pixels(line_beats([5], 'ramps', 110, width, start=False))
+    case.pixels(line_beats([64, 64, 40, 64, 64, 74] + [64] * 9, 'scene', 111, width))
+    case.settle()
+
+    # EARLY_SOF: a frame closed by the next start of frame
+    opened = frame_beats(width, height, 'scene', 112)[:2 * width + 30]
+    case.pixels(opened + frame_beats(width, height, 'ramps', 113))
+    case.settle()
+
+    # TEMPLATE_LATE: a template in progress at the swap
+    frame = frame_beats(width, height, 'noise', 114)
+    head, rest = split(frame, len(frame) - 400)
+    case.pixels(head)
+    late = case.template(template_beats(115), idle=40, model_beats=1)
+    case.pixels(rest)
+    case.template_rest(late)
+    case.template_wait(256 * 41)
+
+    # TEMPLATE_ERRORS: s_grain_tlast on beat 100
+    case.template(template_beats(116, error_beat=100))
+    case.template_wait(101)
+
+    # TEMPLATE_COUNT: a complete template, taken at the next swap
+    case.template(template_beats(119))
+    case.template_wait(256)
+
+    # SCENE_CUTS: a requested cut, committed 824 pixels before the end of its frame
+    head, rest = split(frame_beats(width, height, 'scene', 117), 200)
+    case.pixels(head)
+    case.write(ADDRESS['CTRL'], 0x7)
+    case.pixels(rest)
+    case.settle()
+    status = case.block.core.status()
+    assert all(status[name] for name in COUNTERS), f'{case.name}: a counter is 0 before the reset'
+    case.read_named(*COUNTERS)
+    case.read_named('STATUS', 'IRQ_STATUS')
+
+    # rst_n with the block idle: every counter reads 0 after it, and counts again from there
+    case.reset('core', 0)
+    case.reset_model('core')
+    case.reset_wait('core')
+    case.wait_ready()
+    case.wait(16)
+    status = case.block.core.status()
+    assert not any(status[name] for name in COUNTERS), f'{case.name}: a counter is not 0 after the reset'
+    case.read_named(*COUNTERS)
+    case.pixels(frame_beats(width, height, 'ramps', 118))
+    case.settle()
+    case.read_named(*COUNTERS)
+    case.end()
+
+
 RUNS = [
     ('workload', 'five frames with the full gap, differing curves, matrices and templates',
      lambda case: build_workload(case, 96, 40, (128, 32), 1024), ['+case=workload']),
@@ -797,6 +855,12 @@ RUNS = [
     ('reset_core', 'rst_n in mid-frame and with the output stalled', build_reset_core, ['+case=reset_core']),
     ('reset_cfg', 'cfg_rst_n in mid-frame and with requests waiting', build_reset_cfg, ['+case=reset_cfg']),
     ('reset_both', 'both resets together in mid-frame', build_reset_both, ['+case=reset_both']),
+]
+
+# runs of the extra bench in signoff/hdr_to_sdr.toml, since the bench of design.json has its twelve
+EXTRA_RUNS = [
+    ('counter_reset', 'every status counter away from 0, then rst_n with the block idle and one more frame',
+     build_counter_reset, ['+case=counter_reset']),
 ]
 
 
@@ -822,7 +886,7 @@ def main():
     segments = arguments.segments or design_segments() or 32
     print(f'segments {segments}')
     print(f'{"run":12s} {"script":>7s} {"pixels":>7s} {"template":>8s} {"outputs":>7s} {"cycles":>7s}')
-    for name, summary, build, _ in RUNS:
+    for name, summary, build, _ in RUNS + EXTRA_RUNS:
         case = Case(name, segments, summary)
         build(case)
         if arguments.list:
@@ -834,6 +898,7 @@ def main():
         print(f'{name:12s} {len(case.script):7d} {len(case.pix_in):7d} {len(case.tmpl_in):8d} '
               f'{len(case.expected):7d} {case.cycles:7d}  {summary}')
     print('plusargs', json.dumps([plusargs for _, _, _, runs in RUNS for plusargs in runs]))
+    print('extra plusargs', json.dumps([plusargs for _, _, _, runs in EXTRA_RUNS for plusargs in runs]))
     return 0
 
 

@@ -56,9 +56,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches on scan hops out of a clock gate's tree, transparent while the launch clock is low, so that such a hop holds for half a cycle whatever the skew between the two subtrees"
 
-# the bench's workload with the memory clock pins watched, since a gate held open shows only in power
+# The bench with monitors bound in: every memory clock pin is watched for an edge while its enable is low,
+# since a gate held open shows only in power, and scan_out, which the bench does not look at, must be low in
+# every cycle of the RTL. The case counter_reset, written by model/make_cases.py like the bench's cases, runs
+# here because the bench has its twelve runs.
 [[extra_bench]]
 top = "hdr_to_sdr_tb"
-files = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_256x32.sv", "tb/models/fakeregfile_128x64.sv", "tb/hdr_to_sdr_tb.sv", "tb/memory_clock_monitor.sv"]
-plusargs = ["+case=workload", "+case=stalls +stall=long"]
+files = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_256x32.sv", "tb/models/fakeregfile_128x64.sv", "tb/hdr_to_sdr_tb.sv", "tb/memory_clock_monitor.sv", "tb/scan_out_monitor.sv"]
+plusargs = ["+case=workload", "+case=stalls +stall=long", "+case=counter_reset"]
 timescale = "1ns/1ps"

@@ -141,6 +141,11 @@ each of them failing on a bad input.
   is set again on every entry into loading. A memory gate held open (its test enable stuck at 1) changes only
   power, so an extra bench, the workload with every memory clock pin watched for an edge while its enable is
   low (`tb/memory_clock_monitor.sv`), catches it. Extra benches do not count at `--release`.
+- Two more one-line faults pass the bench of `design.json` and are caught only by the extra bench (specification,
+  section Verification plan): `TEMPLATE_ERRORS` left out of the counters' reset, which the case `counter_reset`
+  reads after `rst_n`, and `scan_out` tied high in the RTL, which `tb/scan_out_monitor.sv` fails in the first
+  cycle. The second changes no layout, since scan insertion takes each `scan_out` off its tie whatever its
+  level, and the scan shift check of `make own-checks` reads the chains at the ports of the routed netlist.
 - At the delivered `SEGMENTS` 64, black pixels count in histogram bin 1 (specification, section Evaluators).
 - Icarus cannot read the packed-array packages, so the four-state reset simulation runs on the RTL as Yosys
   elaborates it.
