@@ -146,6 +146,7 @@ each of them failing on a bad input.
   reads after `rst_n`, and `scan_out` tied high in the RTL, which `tb/scan_out_monitor.sv` fails in the first
   cycle. The second changes no layout, since scan insertion takes each `scan_out` off its tie whatever its
   level, and the scan shift check of `make own-checks` reads the chains at the ports of the routed netlist.
+  Both faults are kept as patches in [tests/faults/](tests/faults/README.rst), with how to see each caught.
 - At the delivered `SEGMENTS` 64, black pixels count in histogram bin 1 (specification, section Evaluators).
 - Icarus cannot read the packed-array packages, so the four-state reset simulation runs on the RTL as Yosys
   elaborates it.
