@@ -109,6 +109,10 @@ export PRE_FINAL_REPORT_TCL = $(flow_dir)/pre_final_report.tcl
 export ROUTE_REPAIR_TCL = $(flow_dir)/route_repair.tcl
 export ECO_RECORD_TCL = $(flow_dir)/eco/record.tcl
 export ECO_ROUTE_TCL = $(flow_dir)/eco/route.tcl
+export ECO_VT_SWAP_TCL = $(flow_dir)/eco/vt_swap.tcl
+# Setup paths under ROUTE_SETUP_MARGIN on the extracted block take SLVT stages: the specification aims for
+# +10 ps at the slow corner, and the ECO level swaps to the same 12 ps.
+export ROUTE_SETUP_MARGIN = 12
 export ROUTE_HOLD_MARGIN = 2
 export ROUTE_REPAIR_INCREMENTAL = 0
 export ROUTE_REPAIR_FILL_CELLS = $(FILL_CELLS)

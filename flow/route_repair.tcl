@@ -1,8 +1,9 @@
-# hold repair on the routed database
+# setup, hold, slew and capacitance on the routed database
 # The flow repairs hold on estimated parasitics after the tree and after global routing, and a few
 # endpoints can still fall below zero once the block is extracted (r08: one scan hop at -1.1 ps at the fast
 # corner). Here the routed database is extracted, and if an endpoint is under ROUTE_HOLD_MARGIN, it gets
-# delay buffers and the block is routed again, before the final report extracts it again.
+# delay buffers and the block is routed again, before the final report extracts it again. Setup, slew and
+# capacitance misses are mended first by cells' SLVT twins, which change no wire.
 source $::env(ECO_RECORD_TCL)
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
@@ -100,6 +101,26 @@ proc route_repair_mend {block report} {
 
 set misses [route_repair_mend $block $reports/route_repair_electrical.rpt]
 
+# setup on the routed block
+# The repairs before routing meet setup on estimated parasitics, and the extraction can read less. Each path
+# under ROUTE_SETUP_MARGIN at a corner takes the SLVT twins of its slowest combinational stages, as at the ECO
+# level: the twins keep footprint and pins, so no wire changes, and registers, latches, clock gates and hold
+# buffers keep their masters. Hold is judged below, after the swaps.
+source $::env(ECO_VT_SWAP_TCL)
+proc route_repair_vt_swap {reports label access} {
+  set vt_swaps [eco::vt_swap_setup $::env(ROUTE_SETUP_MARGIN) $::env(CORNERS)]
+  set handle [open $reports/route_repair_vt_swaps.txt $access]
+  foreach swap $vt_swaps {
+    puts $handle [join $swap]
+  }
+  close $handle
+  eco::stamp "[llength $vt_swaps] cells swapped from LVT to SLVT for setup under $::env(ROUTE_SETUP_MARGIN) ps"
+  if {[llength $vt_swaps]} {
+    eco::report_slack "$label, swapped"
+  }
+}
+route_repair_vt_swap $reports routed w
+
 set worst_hold 1e9
 foreach corner $::env(CORNERS) {
   set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -sort_by_slack]
@@ -179,11 +200,12 @@ eco::write_wiring $scratch.after.def
 eco::compare_wiring $scratch.before.def $scratch.after.def $reports/route_repair_rewired_nets.txt
 file delete $scratch.before.def $scratch.after.def
 
-# The new wiring is extracted once more. Its slew and capacitance misses are mended as above, and hold is
-# reported only, since another repair would route the block a third time.
+# The new wiring is extracted once more. Its setup, slew and capacitance misses are mended as above, and hold
+# is reported only, since another repair would route the block a third time.
 route_repair_extract $scratch
 eco::report_slack "rerouted"
 route_repair_mend $block $reports/route_repair_electrical_rerouted.rpt
+route_repair_vt_swap $reports rerouted a
 
 filler_placement $::env(ROUTE_REPAIR_FILL_CELLS)
 check_placement
