@@ -604,7 +604,11 @@ extracted tree without the flow's early input hold, and repairs every endpoint u
 extraction gave the same worst slack as sign-off's at every corner on r11 (setup +19.2 ps slow, hold +3.7 ps
 fast). A slew or capacitance miss on the routed block is mended first by the SLVT flavor of its driver, which
 has the same footprint and pins, unless the driver is a register or a clock gate, whose SLVT masters the flow
-bars and the kit update bans.
+bars and the kit update bans. Each setup path under 12 ps at a corner (``ROUTE_SETUP_MARGIN``) then takes the SLVT
+twins of its three slowest combinational stages, in up to 40 rounds as at the ECO level, until no path is under
+the margin or none has an LVT stage left; registers, latches, clock gates and hold buffers keep their masters, and
+no wire changes. Hold is judged after the swaps, and the swaps are made again after a reroute. On r17 six cells
+took the slow corner's setup from -2.3 to +19.3 ps.
 
 If the repair inserts a buffer, every net loses its wires and is routed again from its global routing guides,
 as in the route stage (66 minutes in r11e). The alternative, ``ROUTE_REPAIR_INCREMENTAL = 1``, gives guides to
@@ -820,12 +824,11 @@ The bit-exact Python model (``model/``) implements this document and writes the 
 output of each bench run into ``tests/cases/``. The self-checking bench (``tb/``) compares every output beat and
 register read with the model.
 
-The bench of ``design.json`` has its twelve runs. An extra bench in the sign-off configuration runs the same
-bench again with two monitors bound in: ``tb/memory_clock_monitor.sv`` fails a run on a memory clock edge while
-the pin's enable is low, and ``tb/scan_out_monitor.sv`` on a cycle in which ``scan_out`` is not low, as the RTL
-drives it before scan insertion. It runs the workload, ``stalls`` with ``+stall=long``, and ``counter_reset``, a
-case that ``model/make_cases.py`` writes beside the bench's cases. That case takes every counter from
-``FRAME_COUNT`` to ``SCENE_CUTS`` away from 0 and reads them, pulses ``rst_n`` with the block idle, reads them at 0
-once initialization has ended, and reads them again after one more frame. The case table in ``tests/cases/``
-belongs to the bench and lists only its own runs. Extra benches count for coverage and mutants, but not at a
-release.
+The bench of ``design.json`` has its twelve runs. An extra bench in the sign-off configuration runs the same bench
+again with two monitors bound in: ``tb/memory_clock_monitor.sv`` fails a run on a memory clock edge while the
+pin's enable is low, and ``tb/scan_out_monitor.sv`` on a cycle in which ``scan_out`` is not low, as the RTL drives
+it before scan insertion. It runs the workload, ``stalls`` with ``+stall=long``, and ``counter_reset``, a case
+that ``model/make_cases.py`` writes beside the bench's cases. That case takes every counter from ``FRAME_COUNT``
+to ``SCENE_CUTS`` away from 0 and reads them, pulses ``rst_n`` with the block idle, reads them at 0 once
+initialization has ended, and reads them again after one more frame. The case table in ``tests/cases/`` belongs to
+the bench and lists only its own runs. Extra benches count for coverage and mutants, but not at a release.

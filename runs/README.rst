@@ -269,3 +269,24 @@ the global router's. A record (``.rst``) exists for every run that decided somet
      - 0 router markers, routed once; sign-off drc passed
      - cell area 11,397.9 um2; SLVT 1.26%; 57.8 mW
      - ``r16_clean_signoff.rst``
+   * - r17
+     - bb0b001, cc83532 (one clone: ``make route`` at 564614d, then ``make signoff`` at cc83532, whose flow
+       differs only in the final stage)
+     - GDS and sign-off (SIGNOFF PASS); every own check passed
+     - +19.6 (sign-off, SS); -2.3 on the routed extraction, +19.3 after 6 SLVT swaps in the final stage
+     - 0
+     - +3.6 (sign-off, FF), at the template banks' data pins; 6,786 and 6,358 hold buffers as in r16
+     - 0
+     - 0 router markers, routed once; sign-off drc passed
+     - cell area 11,397.9 um2; SLVT 1.27%; 57.8 mW
+     - ``r17_clean_signoff.rst``
+   * - r17e
+     - bb0b001, cc83532 (ECO of r17 in the same make signoff, release 1.2 candidate)
+     - GDS and the ECO level's sign-off (SIGNOFF PASS); every own check passed
+     - +14.2 (sign-off, SS); +6.0 on the updated kit's extraction, then 12 cells swapped
+     - 0
+     - +6.5 (sign-off, FF)
+     -
+     - no net touched or rerouted; sign-off drc passed
+     - 12 cells swapped to SLVT, nothing added or moved; 58.0 mW
+     - ``r17e_eco.rst``

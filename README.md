@@ -22,43 +22,43 @@ builds it again. Its records are [runs/r14_clean_signoff.rst](runs/r14_clean_sig
 [runs/r14e_eco.rst](runs/r14e_eco.rst), and the integration manual describes it.
 
 Release 1.2 gates the clock of every memory pin to save power, and puts a lockup latch on every scan hop out of
-a clock gate's tree to close release 1.1's hold miss. It is **not signed off**. Its release run, one
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone at 7b6d90e (r15, r15e), passed every sign-off group but
-one on both levels and every own check, and met the power, hold and setup targets, but it failed sign-off's die
-area goal: the floorplan script derived the outline from the netlist, and the memory gates' 19 um2 took it to
-244.08 x 122.04 um, which moved the pins and the memory columns. The floorplan now keeps the frozen outline
-(07d7f97). The release run on the frozen outline, one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone at
-3cceeae (r16), kept release 1.1's outline and passed the die area goal, and its placement repeated r16p, whose
-pins and macro placement equal release 1.1's. Its frozen level failed sign-off on one setup endpoint, which
-misses by 2.3 ps at the slow corner, and hold at the fast corner is +3.6 ps against the 8 ps target. The run
-was stopped before the ECO level.
-[runs/r15_clean_signoff.rst](runs/r15_clean_signoff.rst), [runs/r15e_eco.rst](runs/r15e_eco.rst) and
-[runs/r16_clean_signoff.rst](runs/r16_clean_signoff.rst) are its records, and
-[runs/r15t_tree_trials.rst](runs/r15t_tree_trials.rst) records the tree trials that set the flow.
+a clock gate's tree to close release 1.1's hold miss. Both of its levels passed sign-off (SIGNOFF PASS) and
+every own check in r17 and r17e: one clone, in which `make route` ran at 564614d and `make signoff
+SIGNOFF_FLAGS=--record` then ran at cc83532, whose flow differs from 564614d's only in the final stage, so
+every stage before it was kept. `signoff run --release` and the hand-off views were not run for release 1.2,
+so release 1.1 stays the release to integrate. Release 1.2 misses its own 8 ps hold target at the fast corner
+on both levels (+3.6 ps on r17, +6.5 ps on r17e; see Open items). Its records are
+[runs/r17_clean_signoff.rst](runs/r17_clean_signoff.rst) and [runs/r17e_eco.rst](runs/r17e_eco.rst).
+Earlier runs of the candidate: r15 and r15e (fresh clone at 7b6d90e) failed sign-off's die area goal, because
+the floorplan script then derived the outline from the netlist, and r16 (fresh clone at 3cceeae, on the frozen
+outline) missed setup by 2.3 ps at the slow corner, because the frozen level's final stage then had no setup
+step; [runs/r15_clean_signoff.rst](runs/r15_clean_signoff.rst), [runs/r15e_eco.rst](runs/r15e_eco.rst),
+[runs/r16_clean_signoff.rst](runs/r16_clean_signoff.rst) and
+[runs/r15t_tree_trials.rst](runs/r15t_tree_trials.rst) record them and the tree trials that set the flow.
 
-| Target | Limit | Release 1.1, r14 (frozen) | Release 1.2 candidate, r15 (frozen) | r15e (ECO) |
+| Target | Limit | Release 1.1, r14 (frozen) | Release 1.2 candidate, r17 (frozen) | r17e (ECO) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS (and r14e) | **FAIL**, die area goal only | **FAIL**, die area goal only |
-| Outline | 243.54 x 121.77 um, die at most 29,660 um2 | 243.54 x 121.77 um | **244.08 x 122.04 um (29,788 um2)** | same as r15 |
-| Power (sign-off, TT, bench workload) | release 1.2: at most 64 mW | 76.3 mW | 57.2 mW | 57.4 mW |
-| Core clock, setup (sign-off, func) | 1.0 ns; +10 ps at SS | +15.3 ps SS | +19.4 ps SS, +148.0 TT, +199.8 FF | +12.3 ps SS, +142.4 TT, +198.2 FF |
-| Shift mode, setup (sign-off) | 10 ns | +6,015.3 ps SS | +4,740.2 ps SS (a latch hop has half the period) | +4,728.0 ps SS |
-| Hold (sign-off, func and shift) | 0; +8 ps at every corner | **+4.6 ps FF (missed)** | +35.9 ps SS, +24.8 TT, +8.3 FF | +35.7 ps SS, +25.2 TT, +10.8 FF |
+| Sign-off | SIGNOFF PASS | PASS (and r14e) | PASS | PASS |
+| Outline | 243.54 x 121.77 um, die at most 29,660 um2 | 243.54 x 121.77 um | 243.54 x 121.77 um | same as r17 |
+| Power (sign-off, TT, bench workload) | release 1.2: at most 64 mW | 76.3 mW | 57.8 mW | 58.0 mW |
+| Core clock, setup (sign-off, func) | 1.0 ns; +10 ps at SS | +15.3 ps SS | +19.6 ps SS, +135.1 TT, +190.3 FF | +14.2 ps SS, +132.9 TT, +187.5 FF |
+| Shift mode, setup (sign-off) | 10 ns | +6,015.3 ps SS | +4,729.0 ps SS (a latch hop has half the period) | +4,719.0 ps SS |
+| Hold (sign-off, func and shift) | 0; +8 ps at every corner | **+4.6 ps FF (missed)** | +36.6 ps SS, +27.4 TT, **+3.6 FF (missed)** | +38.5 ps SS, +29.2 TT, **+6.5 FF (missed)** |
 | Router markers, DRC, LVS | 0, no class beyond a stock block's, clean | passed | passed | no net rerouted; passed |
-| Insertion delay, both clocks together | 350 ps | 288.6 ps slow | 294.8 ps slow, 234.6 typical, 208.6 fast (own script) | 297.1, 236.2, 210.0 ps (own script, scaled extraction) |
-| Skew, both clocks together, memories in | 80 ps (the specification's own 60 ps) | 65.5 ps slow | 56.5 ps slow, 47.7 typical, 53.2 fast | 55.5, 46.8, 53.0 ps |
-| Clock-pin slew, every sink and clock gate | 54 ps at TT | 31.1 ps TT (sinks only) | 36.7 ps TT (54.0 slow, 31.9 fast) | 36.8 ps TT (54.1 slow, 32.6 fast) |
-| Static IR drop | 2% per rail | VDD 1.18%, VSS 1.32% | VDD 1.17%, VSS 1.26% | VDD 1.18%, VSS 1.27% |
-| SLVT share | at most 35% | 1.19% | 1.19% (1,010 of 84,805 cells) | 1.19%, no cell swapped |
+| Insertion delay, both clocks together | 350 ps | 288.6 ps slow | 296.6 ps slow, 240.3 typical, 214.1 fast (own script) | 298.8, 242.2, 215.7 ps (own script, scaled extraction) |
+| Skew, both clocks together, memories in | 80 ps (the specification's own 60 ps) | 65.5 ps slow | 68.1 ps slow, 61.4 typical, 61.4 fast | 67.8, 61.0, 61.1 ps |
+| Clock-pin slew, every sink and clock gate | 54 ps at TT | 31.1 ps TT (sinks only) | 51.1 ps TT (53.2 slow, 52.9 fast) | 52.7 ps TT (53.9 slow, 54.3 fast) |
+| Static IR drop | 2% per rail | VDD 1.18%, VSS 1.32% | VDD 1.17%, VSS 1.70% | VDD 1.18%, VSS 1.71% |
+| SLVT share | at most 35% | 1.19% | 1.27% (1,074 of 84,791 cells, 6 swapped for setup) | 1.28%, 12 more swapped |
 | Memory clock pins, each on an LVT gate of drive 5 or more of its own | release 1.2 | none | 10 of 10 (own query) | 10 of 10 |
-| Banned cells of the kit update | none on the ECO level | 0 | 0 | 0 of 189,073 instances |
+| Banned cells of the kit update | none on the ECO level | 0 | 0 | 0 of 188,162 instances |
 | Latency, fixed | at most 42 cycles | 36, spread 0 | 36, spread 0 | same netlist |
 | Idle cycles between frames | at most 16,384 | 2,375 | 2,375 | same netlist |
 | Coverage | 90% lines and branches | 97.7%, 97.3% | 97.7%, 97.3% | |
-| Mutants | 85% and 70% | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | |
+| Mutants | 85% and 70% | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 (29 of 30 by the bench of `design.json` alone) | |
 
-Every figure comes from sign-off unless an own script is named, and the release 1.2 figures from r15 and r15e at
-7b6d90e. Hold buffers: 13,276 in r15 (967.8 um2) against 13,198 in r14 (962.1 um2), counted in the final
+Every figure comes from sign-off unless an own script is named, and the release 1.2 figures from r17 and r17e at
+cc83532. Hold buffers: 13,276 in r15 (967.8 um2) against 13,198 in r14 (962.1 um2), counted in the final
 databases. r14's flow messages gave 8,391, because the repair after global routing reported only its last pass.
 
 The project's own checks (`make own-checks`) cover what `signoff` does not measure: the SLVT share, utilization
@@ -69,18 +69,19 @@ each of them failing on a bad input.
 
 ## Open items and known weaknesses
 
-- Release 1.2 is not signed off (see Status). On the frozen outline (r16) the frozen level misses setup by
-  2.3 ps at the slow corner, on one path from the curve engine's `point[0]` register, whose 166 loads hang on
-  two placement buffers, through a carry chain to `scale_step[15]`. The frozen level's final stage repairs
-  only hold, slew and capacitance on the routed block, so nothing there wins setup back. Neither `--release`
-  nor the hand-off views were run for release 1.2, and the integration manual's figures stay release 1.1's
-  apart from its power section, which gives r15e's as the candidate's.
+- Release 1.2 passed sign-off at both levels (r17, r17e), but neither `--release` nor the hand-off views were
+  run for it, and the integration manual's figures stay release 1.1's apart from its power section, which
+  gives r15e's as the candidate's. Its routed extraction reads -2.3 ps of setup at the slow corner before the
+  final stage, on one path from the curve engine's `point[0]` register, whose 166 loads hang on two placement
+  buffers, through a carry chain to `scale_step[15]`. The final stage swaps such paths' slowest stages to SLVT
+  up to a 12 ps margin (six cells on r17), which changes no wire; the fan-out itself is left as placement
+  built it.
 - Release 1.1 misses its own 8 ps hold target at one scan hop (+4.6 ps on r14, +6.6 ps on r14e, from
   `u_pixel_pipe.u_grain_side_delay.stages[93]` to `u_histogram.clear_addr[2]`), so the SoC must time release
   1.1 flat. In release 1.2 that hop and every other hop out of a clock gate's tree have a lockup latch, and
   r15's worst hold is +8.3 ps at the fast corner, on the template banks' data pins, 0.3 ps above the target.
-  On the frozen outline (r16) the same pins read +3.6 ps, under the target, and the final stage repairs hold
-  only below 2 ps. Flat timing at the top reads hold inside a block 4 to 6 ps worse than the block alone, so the 8 ps leaves
+  On the frozen outline (r16, r17) the same pins read +3.6 ps, and +6.5 ps on r17e, under the target, and the
+  final stage repairs hold only below 2 ps. Flat timing at the top reads hold inside a block 4 to 6 ps worse than the block alone, so the 8 ps leaves
   no room there.
 - Power in active video is higher than over the bench workload, whose small frames leave the block idle for
   almost half of its cycles. On r15e `make power-windows` gave 70.9 mW in active video and 70.8 mW a copy
@@ -91,10 +92,10 @@ each of them failing on a bad input.
   clock pin. The inputs of the tree's own buffers are reported, not limited: on r15 the worst is 71.0 ps at the
   typical corner, at `clkbuf_leaf_3_clk_regs/A`, and release 1.1 read up to 92.5 ps there on its extraction,
   at the `cfg_clk` root, before the delay buffers were moved halfway to it.
-- On the frozen outline the clock tree has less margin than on r15. r16's extraction reads 51.1 ps of clock-pin
-  slew at the typical corner, at a register of the grain delay line (r15: 36.7 ps, limit 54 ps), and 68.1 ps
-  of skew at the slow corner (r15: 56.5 ps, limit 80 ps, the plan's own 60 ps). r16p's placement estimate had
-  read 57.0 ps of slew there.
+- On the frozen outline the clock tree has less margin than on r15. r17's extraction reads 51.1 ps of clock-pin
+  slew at the typical corner, at a register of the grain delay line, and r17e's 52.7 ps on the updated kit's
+  extraction (r15: 36.7 ps, limit 54 ps), with 68.1 ps of skew at the slow corner (r15: 56.5 ps, limit 80 ps,
+  the plan's own 60 ps). r16p's placement estimate had read 57.0 ps of slew there.
 - In r15 the `cfg_clk` registers arrive earlier against the `clk` registers than in r14: their mean is 9.3,
   14.5 and 18.6 ps before the `clk` mean at the slow, typical and fast corners (1.4, 4.7 and 7.1 ps in r14),
   and at the fast corner some arrive up to 5.0 ps before the earliest `clk` sink (5.5 ps on r15e), outside the
@@ -112,8 +113,8 @@ each of them failing on a bad input.
   a full M5 track with a kept net, after three attempts and 48 minutes. A fourth attempt, with a full global
   routing in the same session ahead of the incremental one, was stopped for memory before its first pass
   ended. The scripts keep the incremental mode behind `ROUTE_REPAIR_INCREMENTAL` and `ECO_ROUTE_INCREMENTAL`.
-- Skew at the slow corner is 65.5 ps on r14 (65.9 ps on r14e), over the plan's own 60 ps budget, and 56.5 ps
-  on r15.
+- Skew at the slow corner is 65.5 ps on r14 (65.9 ps on r14e), over the plan's own 60 ps budget, 56.5 ps on
+  r15, and 68.1 ps on r17 (67.8 ps on r17e).
 - The two hand-off items left open at 1.0 are explained in the integration manual: sign-off's budgets count
   from the mean over every register (241.1 ps slow on r12), the hand-off's table gave the port registers' mean,
   which is 4 to 5 ps earlier, and the port register count follows where the scan chains end (356 on r11, 352 on
@@ -123,7 +124,8 @@ each of them failing on a bad input.
 - The final stage mends a slew or capacitance miss on the routed block by the SLVT flavor of a combinational
   driver, which keeps footprint and pins. A register's or clock gate's miss goes to the repair and a full
   routing instead. In r12 and r14 nothing needed either, because slew and capacitance are repaired before routing to
-  85% and 90% of their limits.
+  85% and 90% of their limits. A setup path under 12 ps takes SLVT twins of its slowest stages in the same way
+  (the ECO level's swap), and registers, latches, clock gates and hold buffers keep their masters.
 - The requirements give the cell count as an estimate that follows trial synthesis. Trial synthesis (r01) gave
   72,585 cells at `SEGMENTS` 64, the fewest of the allowed 16, 32 and 64, because a shorter fraction narrows the
   evaluators' multipliers by more than the wider tables cost. The planned size is therefore the measured 72,600
