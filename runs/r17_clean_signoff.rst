@@ -84,3 +84,11 @@ The own checks on the frozen database all passed: SLVT share 1.27% (1,074 of 84,
 simulation, the clock tree at every corner and mode, and the memory gate query. The clock tree read as on r16:
 68.1 ps of skew at the slow corner, and 51.1 ps of clock-pin slew at the typical corner at
 ``u_pixel_pipe.u_grain_side_delay.stages[429]``, against the 54 ps limit.
+
+Record
+------
+
+``runs/signoff.csv`` is the file that this run wrote. At 171a4bd, which commits it,
+``signoff run signoff/hdr_to_sdr.toml --only slack,power,record`` on r17's build folder (``-D work=``) passed the
+record's 5 items (power 57.845 mW, setup 19.557 ps, hold 3.56 ps, period 1 ns). The ECO level's record was not
+run that way.
